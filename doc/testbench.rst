@@ -1,0 +1,187 @@
+Testbench
+=========
+
+The testbench ``seaward_me_tb`` (``tb/seaward_me_tb.sv``) drives seaward_me
+at its ports alone and plays the parts of the encode pipe around it: the
+block source, the reference cache, mode decision and the APB master that
+configures frames. It was written from the specification and the interface
+document, and it checks every result beat against the reference model's
+cases in ``tests/cases``. Each run is selected with ``+test=NAME``.
+
+Environment
+-----------
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.667 ns when it is
+absent) and ``apb_clk`` at 5 ns, with a random starting phase between them.
+Inputs change one eighth of a period after the rising edge, and outputs are
+sampled one eighth of a period before it (0.5 ns on the APB side). A transfer
+is counted when valid and ready are both 1 at a rising edge.
+
+- The block source streams the case's ``.blk.hex`` beats on ``blk``. It holds
+  a beat until it is taken and offers the first beat of a frame before START,
+  so a ``blk_ready`` outside a frame is seen at once.
+- The reference cache queues every accepted window request and returns its
+  32 rows in request order, no earlier than the request's latency after
+  acceptance. Pixels are computed with ``ref_pixel`` of the case format, from
+  the texture, motion and noise words of the ``.cfg.hex``. The queue is
+  emptied by an engine reset, so no row of an earlier request follows it.
+- Mode decision takes result beats as ``res_ready`` allows and compares each
+  one, in order, with the case's ``.res.hex``.
+- The APB master runs two-cycle transfers and waits on ``apb_pready``. An APB
+  reset abandons the transfer in progress, and the next one starts in the
+  first ``apb_clk`` cycle after ``apb_rst_n`` rises.
+
+A frame is run as the driver software would run it: the 73 configuration
+registers are written from the ``.cfg.hex``, START is written straight after
+the last of them, the blocks are streamed and STATUS is read every few APB
+cycles until DONE.
+
+Pacing of the ports is set per run:
+
+============== ======================= ============================ ====================== ==================
+run            cache latency (cycles)  rows and ``wreq_ready``      ``res_ready``          ``blk_valid``
+============== ======================= ============================ ====================== ==================
+workload       32                      every cycle                  always 1               every cycle
+backpressure   32                      every cycle                  stretches, up to 2,000 85% of cycles
+                                                                    cycles low
+slowcache      60 to 100               80% rows, 50% ready          always 1               every cycle
+stress         4 to 160                bursts                       bursts                 bursts
+core_reset     32                      rows every cycle, 70% ready  50% of cycles          every cycle
+others         32                      every cycle                  always 1               every cycle
+============== ======================= ============================ ====================== ==================
+
+Inputs whose valid is 0 carry random data in the backpressure, slowcache and
+stress runs.
+
+Checks in every run
+-------------------
+
+These checks start once each reset has acted, because a gate-level run may
+begin from random state.
+
+- Every result beat equals the next word of the case's ``.res.hex``, bits
+  63:53 are 0, and no beat arrives after the frame's last.
+- ``res_valid`` and ``wreq_valid`` stay 1 with unchanged data until taken,
+  and fall in the cycle after a transfer.
+- ``blk_ready`` is 0 outside a frame, that is before START is accepted and
+  after the last beat of the block with the last flag.
+- ``res_valid`` and ``wreq_valid`` are 0 after the frame's last result beat
+  until the next START.
+- Every window request has a reference index of 0 to 6 and bit 31 clear, and a
+  frame makes exactly seven requests a block.
+- STATUS reads BUSY alone while result beats are missing, and DONE alone
+  once the frame has ended.
+- ``apb_pready`` is 0 from three cycles after ``apb_rst_n`` falls until it
+  rises, and 1 from five cycles after it rises.
+- ``blk_ready``, ``wreq_valid`` and ``res_valid`` are 0 from three core cycles
+  after ``core_rst_n`` falls until it rises, and stay 0 until the next START.
+- The first APB access after the power-up reset is a write of LAMBDA in the
+  first cycle after ``apb_rst_n`` rises, and it reads back.
+
+Runs
+----
+
+============= ======================== ================================================ =========================================
+run           cases                    what it checks beyond the above                  rule or finding covered
+============= ======================== ================================================ =========================================
+workload      workload (60 blocks)     cycles per searched reference in the steady      throughput, window-row hand-over,
+                                       part, at most 256                                late drop decision
+backpressure  workload                 results and handshakes under long result         interleaved blocks (held beats),
+                                       stalls                                           results independent of timing
+slowcache     workload                 results with a slow, gapped cache                late seeds with a slow cache
+ties          ties                     earliest raster candidate and lower reference    tie rules of search and ranking
+                                       win on equal cost
+projection    projection,              d0 of 1, 0, negative and beyond 31; saturated    projection operand width, d0 below 1,
+              projection_zero,         vectors; centres at the clamp                    centre clamp
+              projection_negative
+drops         drops                    rank j-1 left out of the drop decision           late drop decision
+interleave    interleave               per-block best with two blocks in flight         interleaved blocks
+stress        stress (60 blocks)       results with random latency and bursts on        fill and read on one window macro
+                                       every port
+apb           short                    register map, read back, W1C, unmapped           register map, START refused while
+                                       addresses, START while BUSY and while            busy or in engine reset
+                                       CORE_RESET, configuration written during a
+                                       frame, CTRL with other bits set
+core_reset    short                    engine reset in mid-traffic, right after the     reset of one domain alone, handshake
+                                       frame's last beat, and as a one-cycle pulse;     outputs gated by reset
+                                       ABORT, CORE_RESET and BUSY; frame run again
+apb_reset     short                    APB reset alone in mid-frame: results, BUSY      reset of one domain alone
+                                       until the end, START refused, reset values,
+                                       no false start; APB reset while idle
+============= ======================== ================================================ =========================================
+
+Throughput
+----------
+
+The workload run measures the cycles between the first result beat of block
+4 and the first result beat of block NB - 4, and divides them by the number
+of searched references in blocks 4 to NB - 5 (the ``searched`` bit of their
+beats). It prints ``FIGURE cycles_per_ref`` with one decimal and
+``FIGURE array_rows 16``, and fails above 256 x 16 / 16 = 256 cycles.
+
+The ends of this window are result beats, which leave in block order and
+can wait behind the previous block's beats, so they do not fall on search
+boundaries. The figure can therefore differ from the array's own rate by a
+fraction of a search over the window (about 0.1 cycle per reference on the
+workload case). The span from the first to the last result beat of the
+whole frame gives a second estimate, which ``+trace`` makes easy to
+take.
+
+Resets
+------
+
+In the core_reset run the engine reset falls at a random point between
+clock edges, after a random number of result beats. We hold it until STATUS
+shows ABORT and CORE_RESET with BUSY clear, and for 20 to 200 cycles more,
+then release it and offer the frame's first block beat in the first cycle
+after. That beat must wait for the next START, which is written once
+CORE_RESET reads 0, and the whole frame is then run and checked again. A
+reset right after the frame's last result beat must leave ABORT set and BUSY
+clear. DONE is not judged there, because the done event can be suppressed by
+the reset level that follows it. A one-cycle pulse, placed while a result
+beat is offered, must still set ABORT. Because ``res_ready`` and
+``wreq_ready`` are random in this run, a reset can land while a beat or a
+request waits to be taken.
+
+In the apb_reset run the APB reset falls in mid-frame while STATUS is read
+back to back, so it usually cuts a transfer. The read after it starts in the
+first APB cycle after ``apb_rst_n`` rises and must show BUSY. START must then
+be refused and every configuration register must read its reset value. The
+engine must keep the configuration it captured, so a false start on the
+reset would show in the results and in ``blk_ready`` after the last block. The
+frame must end with DONE, and a second frame runs normally. An APB reset while
+idle must not start a frame.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench with Verilator in ``build/bench`` and
+runs every run, or those named on its command line, printing one line per
+run and a final count. It exits non-zero if any run fails.
+
+.. code-block:: sh
+
+   tb/run_bench.sh                       # all runs
+   tb/run_bench.sh core_reset apb_reset  # some runs
+   tb/run_bench.sh --period 0.7          # another core_clk period
+   tb/run_bench.sh --sim NAME            # the simulator set up in tools/
+
+Logs are kept in ``build/bench/SIM/RUN.log``. A run can also be started by
+hand with ``+test=NAME``, ``+seed=N`` for another random sequence,
+``+cases=DIR`` for another case folder and ``+trace`` to print every block
+descriptor, window request and result beat. ``tb/bench.f`` lists the RTL,
+the macro and cell models and the bench, in that order, and must be updated
+when an RTL file is added. A simulator other than Verilator is described by
+``tools/bench_NAME.sh``, which defines ``sim_build`` and ``sim_run``.
+
+All eleven runs take about 5 s of CPU time together in Verilator, and the
+build about 40 s.
+
+What is not checked
+-------------------
+
+- A write of DONE in the same APB cycle as a new DONE event cannot be placed
+  from the ports, so the rule that the event wins is not exercised.
+- The window requests are checked for count and reference index, not for
+  position. A wrong position shows up as wrong results.
+- Scan ports are held at 0.
