@@ -1,0 +1,67 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+export TMPDIR := /tmp
+
+# DESIGN
+TOP := seaward_me
+BUILD := build
+THREADS ?= 4
+DESIGN_JSON := design.json
+design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL_FILES ?= $(call design_key,files)
+RTL_INCLUDES ?= $(call design_key,inc)
+SDC_FILES := constraints/core.sdc constraints/func.sdc constraints/shift.sdc
+
+# CONTENT STAMPS
+# A stamp holds a hash of a stage's input files and settings, and its date
+# moves only when that hash changes. Stages depend on stamps, so they rerun
+# when their inputs change in content, not in date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# TARGETS
+.PHONY: all synth equivalence bench cases-check ci signoff-function signoff-early
+all: synth
+
+synth: $(SYNTH_NETLIST)
+
+equivalence: $(EQCHECK_DIR)/passed
+
+bench:
+	bash tb/run_bench.sh
+
+cases-check:
+	sh model/check_cases.sh
+
+# SIGN-OFF
+# Each partial run gets its own folder, since a run empties its folder.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+signoff-early: $(LAYOUT_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+ci:
+	bash scripts/ci.sh
+
+# LAYOUT
+# flow/layout.mk adds floorplan and place, and later cts and route. It takes
+# SYNTH_NETLIST, PNR and PLATFORM_DIR from tools/tools.mk, and LAYOUT_DIR,
+# LAYOUT_SDC and THREADS from here. The flow leaves scan_en and test_mode
+# free, so it reads core.sdc.
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_SDC := constraints/core.sdc
+include flow/layout.mk

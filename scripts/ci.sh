@@ -1,0 +1,37 @@
+#!/bin/bash
+# Runs every CI step, even after a failure, and ends on a count.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step cases make cases-check
+step function make signoff-function
+step synthesis make synth
+step equivalence make equivalence
+step placement make place
+step early make signoff-early
+step floorplan make check-floorplan
+step floorplan-selftest make check-floorplan-selftest
+
+[ -z "$failures" ] || echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
