@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each row gives the failing case, its severity,
+the fix that the specification now carries, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The drop test for survivor B needs survivor A's best, which is merged
+       about 18 cycles after A's last candidate, while B must start the next
+       cycle. Waiting costs 22 cycles per survivor and breaks throughput.
+     - serious
+     - The decision for rank j uses reference 0 and ranks 1 to j-2 only, in
+       the specification and the model alike.
+     - ``drops`` (a case where rank j-1's result would change the decision),
+       ``workload`` (FIGURE cycles_per_ref)
+   * - Window-row hand-over: at the loading edge row i+1 shows offset 14, so a
+       17-place rotation gives columns 31, 0..14 and every candidate with dy of
+       1 or more is wrong.
+     - serious
+     - 18 places at R = 16, derived from the cycle table in the specification
+       for each legal R.
+     - every run that checks results (hashed texture, distinct pixels in every
+       column), ``workload``
+   * - Seeds are late for a slow cache: with no survivors in block N-1, block
+       N's six windows must be fetched and seeded within one 256-cycle search,
+       which holds only up to about 43 cycles of latency.
+     - serious
+     - The throughput target states a hit latency of at most 32 cycles; the
+       scheduler may run a later block's reference 0 first.
+     - ``workload`` (latency 32), ``slowcache`` (latency 60 to 100, results)
+   * - Interleaved blocks share state: R0(N) best 5000, R0(N+1) best 800,
+       margin 500; a shared block best drops N's first ranked reference (seed
+       3000) that N's own best keeps, and N+1's beat overtakes N's.
+     - serious
+     - Seeds, ranking, block best and held result beats for each block in
+       flight; a search starts only when the result unit has room.
+     - ``interleave`` (these numbers), ``backpressure``
+   * - A reset of one domain alone creates or loses events: an APB reset flips
+       the start toggle, a core reset makes a stale toggle look new and leaves
+       BUSY set, a core reset right after a done toggle shortens it.
+     - serious
+     - Reset states cross as levels with a handshake; the receiving edge
+       register follows the toggle while the sender is in reset and three
+       cycles after its own reset; ABORT on a core reset; START refused while
+       busy.
+     - ``core_reset``, ``apb_reset``
+   * - The reciprocal entry for a distance of 1 is 16384 and needs 15 bits; a
+       negative d0 indexes past the table.
+     - serious
+     - 15-bit entries, a 15 x 6 x 15 multiply, d0 taken as its magnitude with
+       its sign moved to the numerator, d0 = 0 projects to zero.
+     - ``projection`` (d0 = 1, 0, negative, clamped at 31)
+   * - A projection clamped to +16383 rounds to a centre of 2048 pel and the
+       search reaches 2055 pel, which wraps in 15 bits.
+     - serious
+     - Window centres clamped to -2039..+2040 full pel before fetch, seed and
+       search.
+     - ``projection`` (saturating vectors, predicted vector at the limit)
+   * - A fill and a read meet on one window macro: slot 4 is refilled while
+       its partner slot 5 is searched, and ``wdat`` cannot wait.
+     - serious
+     - A fill only to a slot whose partner is free or neither searched nor
+       next; a search never starts on a macro being filled.
+     - ``stress`` (random latency and bursts, all results checked)
+   * - ``blk_ready`` from a synchronously reset flop stays 1 for the edge after
+       the reset asserts, so a beat is retired that the reset drops. The same
+       holds for ``wreq_valid``, ``res_valid`` and ``apb_pready``.
+     - serious
+     - The handshake outputs are gated by the same reset flip-flop that resets
+       their logic, so both act in one cycle.
+     - ``core_reset``, ``apb_reset`` (no transfer while the reset acts)
+   * - The floorplan packs 48,000 cells west of the macros: the west zone runs
+       at 72% to 95% while two macro columns with a 30 um channel hold 4,000.
+     - serious
+     - The array goes into a channel of about 55 um between the macro columns;
+       region densities are derived from the trial netlist.
+     - placed trial netlist (density per region, overflow), floorplan check
+   * - At R = 8, with block rows i and i+8 in array row i, row 7 needs a window
+       row that row 0 overwrote 14 cycles earlier.
+     - minor
+     - Array row i serves block rows 2i and 2i+1.
+     - R = 8 simulation of the model's cases, outside sign-off
+   * - The 540 ps stage budget assumes SLVT flops; with LVT scan flops it is
+       about 490 ps, and SLVT flops alone would take 14 to 23% of the cells.
+     - minor
+     - Stages cut to 490 ps with LVT scan flops; SLVT kept for the running-best
+       loop and repair; SLVT share reported.
+     - placed timing of the trial netlist, Vt-mix script
