@@ -98,3 +98,59 @@ First review of the plan
      - Stages cut to 490 ps with LVT scan flops; SLVT kept for the running-best
        loop and repair; SLVT share reported.
      - placed timing of the trial netlist, Vt-mix script
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With ``res_ready`` only entering a flip-flop, beat A taken in cycle 5
+       is still offered in cycle 6 and taken twice; the same on ``wreq``
+       returns 32 rows with no slot.
+     - serious
+     - ``res_ready`` and ``wreq_ready`` go to the valid flip-flop of their
+       interface; a new beat or request is loaded only while valid is 0.
+     - ``backpressure`` and ``stress`` (no beat or request taken twice, valid
+       and data held until taken)
+   * - After an APB reset the start toggle and the APB reset level cross
+       through separate synchronizers; if the toggle comes out first, the
+       engine starts a false frame and stays busy.
+     - serious
+     - The receiving side passes a toggle through two more flip-flops than the
+       reset level before its edge register, so the level always masks first.
+     - ``apb_reset`` (reset at a random phase, no false start); the skew itself
+       is not simulated, the structure is the fix
+   * - A core reset of three core cycles falls between two APB edges, so the
+       APB side sets no ABORT and may take the cleared done toggle for a done.
+     - serious
+     - Each domain's reset level is held until the other domain has answered
+       it and the domain has been out of reset for three cycles.
+     - ``core_reset`` (a one-cycle reset pulse still reports ABORT)
+   * - Handshake outputs gated straight by an asynchronous reset change at any
+       time, so a neighbour can break setup or hold on them.
+     - serious
+     - The gates come from a copy of the last flip-flop of the reset
+       synchronizer chain, so they change only at a clock edge and their path
+       to the pin is timed.
+     - ``core_reset`` (outputs fall at the stated edge, reset at a random
+       phase); port budgets in the timing checks
+   * - A START written while the engine is in reset is accepted and then lost,
+       and just after the release a new frame can be reported as aborted.
+     - serious
+     - START is refused while CORE_RESET reads 1, and the engine releases its
+       reset level only after its own three-cycle mask has ended.
+     - ``apb`` (START while CORE_RESET refused), ``core_reset``
+   * - A drop decided when the next search can start depends on
+       ``res_ready``: with the array stalled, rank 2 is judged against rank 1's
+       result instead of reference 0's.
+     - serious
+     - The decision for rank j uses reference 0 and ranks 1 to j-2 only,
+       whatever the stalls.
+     - ``backpressure`` (long ``res_ready`` stalls, results checked against the
+       untimed model), ``drops``

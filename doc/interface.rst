@@ -6,7 +6,8 @@ APB3 slave on ``apb_clk`` and the clock, reset and test pins along its south
 edge. Every wide-interface input is captured in a flip-flop next to its pin,
 and every output leaves a flip-flop next to its pin. The only logic between a
 pin and its flip-flop is the hold of ``res_ready`` and ``wreq_ready`` on the
-valid flip-flop of their own interface (see Handshakes).
+valid flip-flop of their own interface, and the reset gate on the three
+handshake outputs (see Handshakes).
 
 Ports
 -----
@@ -42,7 +43,7 @@ apb_rst_n      in    1      async     south  register reset, active low
 scan_en        in    1      --        south  scan shift enable
 test_mode      in    1      --        south  scan test mode
 scan_in        in    16     --        south  scan chain inputs
-scan_out       out  16      --        south  scan chain outputs
+scan_out       out   16     --        south  scan chain outputs
 ============== ===== ====== ========= ====== ==========================================
 
 The west edge holds 487 signals. North to south they come in the order
@@ -81,8 +82,9 @@ A transfer takes place on a rising edge of ``core_clk`` at which valid and
 ready are both 1. Valid never waits for ready, and once raised it stays
 raised, with its data unchanged, until the transfer.
 
-``blk_ready`` and ``wreq_valid`` come straight from flip-flops. ``res_ready``
-and ``wreq_ready`` go to the valid flip-flop of their interface, which falls
+``blk_ready``, ``wreq_valid`` and ``res_valid`` each come from a flip-flop
+through one gate with the domain's reset (see Resets). ``res_ready`` and
+``wreq_ready`` go to the valid flip-flop of their interface, which falls
 after a transfer. A new result beat or request is then loaded while valid is
 0, so the result and request ports carry at most one transfer every two
 cycles. That is far above what they need: a block has seven result beats and
@@ -246,10 +248,14 @@ Resets
 
 Each reset input is active low and may assert at any time. It is taken into
 its own domain through a synchronizer, and the logic and the handshake
-outputs of that domain enter reset together, two to three cycles of the
-domain's clock after the pin falls. They leave reset four cycles after the
-pin rises. The domain's clock must run while its reset is low. A reset pulse
-may be as short as one cycle of its own clock: the other domain still sees it.
+outputs of that domain enter reset together at the second rising edge of the
+domain's clock after the pin falls. From that edge on ``blk_ready``,
+``wreq_valid`` and ``res_valid`` (or ``apb_pready``) are 0, so no transfer
+takes place at the third edge or later. The domain leaves reset at the fourth
+rising edge after the pin rises, or the fifth when the synchronizer's first
+stage resolves late. The domain's clock must run while its reset is low. A
+reset pulse may be as short as one cycle of its own clock: the other domain
+still sees it.
 
 A reset of one domain does not create or lose an event in the other domain.
 The details are in the specification's section on resets.

@@ -112,6 +112,21 @@ j - 1 so that the decision for rank j can be made while rank j - 1 is
 searched, and it does not depend on stalls: the same blocks and
 configuration give the same results whatever the timing of the ports.
 
+Once a rank is dropped, every later rank is dropped too. The seeds are
+ranked lowest first, so ``seed(j+1) >= seed(j)``. ``best(j+1)`` is taken
+over every result that ``best(j)`` covers and at most one more, so
+``best(j+1) <= best(j)``. A drop at rank j therefore gives
+
+``seed(j+1) >= seed(j) > best(j) + margin >= best(j+1) + margin``.
+
+The scheduler relies on this. At a block's first drop it decides the
+remaining ranks at once, without waiting for results that are still open,
+and closes the block's context so that a reference-0 search of a later block
+can take it. The results of ranks 5 and 6 enter no decision, because rank 6
+is decided on ranks 1 to 4, so only ranks 1 to 4 are held as open results.
+The beats are those of the rule above, which is all that the model and the
+testbench apply.
+
 Results
 -------
 
@@ -151,6 +166,197 @@ row of a window on consecutive cycles, the first 32 cycles after the request
 is accepted, and mode decision takes every result beat at once. Under those
 conditions the figure is at most 256 x 16 / R.
 
+At R = 16 the workload run of the testbench measures 256.0 cycles per
+searched reference (53,494 cycles for 209 searches in the steady part), so
+the array has no idle cycle there. At R = 8 it measures 512.0.
+
+Critical chain
+~~~~~~~~~~~~~~
+
+The chain that sets the cache latency is the rank-1 search of a block N that
+follows a block with no survivor. The array then has only the reference-0
+search of block N+1 to run, so block N's six projected windows must be
+fetched and seeded, and its rank 1 decided and launched, within those 256
+cycles. Cycles below count from the cycle in which array row 0 works on the
+last candidate of block N's reference-0 search. The cache is at 32 cycles.
+
+================================================================ =======
+step                                                             cycle
+================================================================ =======
+running best final, result to the scheduler                      21
+projection request (six stages)                                  22
+first projected window request at the pins                       29
+row 0 of window 1 at the pins                                    61
+row 23 of window 6 in the pin register                           245
+seed of window 6                                                 249
+rank 1 known and decided                                         250
+launch, one cycle ahead of need                                  251
+================================================================ =======
+
+The fetch reads the projection outputs directly, without a register of its
+own. The chain has 1 cycle of margin. In the workload run a latency of 33 still
+leaves no gap, and a latency of 34 loses 2 cycles once. To keep the chain
+free, the fetch holds back a reference-0 window request whose rows would
+still be on the port when a block's projected rows are due, and it places
+windows so that a filling window rarely shares a macro with a window that
+may be searched next:
+
+- a pair whose other window is settled comes first, then an empty pair, then
+  any slot that the rules of the window slots allow;
+- the projected windows 1 to 5 of a block may share pairs, but window 6 and
+  reference-0 windows do not share a pair with a window of a block whose
+  rank 1 is still open.
+
+Known limit
+~~~~~~~~~~~
+
+The four block entries can stall the array. When a block still has a search
+running and the two or three blocks behind it drop every reference, all four
+entries hold blocks whose beats wait for the first block's, no new block can
+enter, and the array idles for about 135 cycles until that search ends. In
+random traffic we saw this in about one block in 40. The workload run does
+not show it. Removing it would take result storage for more than four
+blocks and an entry released at its block's last launch.
+
+Array and data flow
+-------------------
+
+The array has R rows of 16 absolute-difference elements. At R = 16 array
+row i holds block row i (16 pixels) and one window row in a 32-pixel
+register. A
+register that shows offset n holds its window row rotated by n pixels, so
+that its pixel p is window pixel (p + n) mod 32. The 16 elements see pixels
+0 to 15, and the register rotates by one place after every cycle in which it
+is used, which steps the row through dx without a read.
+
+Candidates run in raster order, dy outer and dx inner. We write
+``dy' = dy + 8`` and ``dx' = dx + 8``, so that candidate k is
+``16 dy' + dx'``. Cycles count from T0, the cycle in which row 0 works on
+candidate 0, and the scheduler launches a search in cycle -5. At R = 16 row
+i works on candidate k in cycle k + i and passes its partial sum to row
+i + 1, so the rows are skewed by one cycle and a full SAD leaves the last
+row every cycle.
+
+At the end of each dy step a row takes the window row of the row below it
+through a fixed rotation, and the last row loads a new window row from the
+buffer. A search therefore reads window rows 0 to 15 in its first 16 cycles
+and then one row for each dy step, row 30 last. A new search loads its rows
+row by row as the rows finish the old one, so searches run back to back.
+
+Read paths
+~~~~~~~~~~
+
+A window row is read from its macro and passes an 8:1 select into the read
+register of the window buffer. A cycle later it is in the row bus register,
+which drives every array row. Block rows come from the two register-file
+macros, half a row from each, and have no read register. Both paths are the
+same at R = 16 and R = 8. In the first 16 cycles window row r and block
+row b are on the buses in cycles r - 1 and b - 1, and array row i loads its
+rows at the end of cycle i - 1.
+
+================================= ================ ================
+step                              window row r     block row b
+================================= ================ ================
+request formed in the sequencer   r - 5            b - 4
+address at the macro              r - 4            b - 3
+macro output                      r - 3            b - 2
+read register                     r - 2            --
+row bus register                  r - 1            b - 1
+================================= ================ ================
+
+The seed unit does not read the buffer. It takes rows 8 to 23 of each
+projected window from the pin register as they arrive, and computes the
+cost of candidate (0, 0) against its own copy of the block.
+
+Cycle table at R = 16
+~~~~~~~~~~~~~~~~~~~~~
+
+=================== ==============================================================
+cycle               event
+=================== ==============================================================
+-5                  launch, request for window row 0
+-4                  macro read of window row 0
+i - 1               row i loads window row i and block row i (i = 0 to 15)
+k + i               row i works on candidate k with window row i + dy' at offset dx'
+16 dy' + 15 + i     row i < 15 ends a dy step and takes the register of row i + 1
+                    rotated by 18 places
+16 m + 26           request for window row 16 + m (m = 0 to 14)
+16 m + 30           window row 16 + m on the bus, row 15 loads it
+k + 19              SAD of candidate k leaves row 15
+250                 request for window row 30, the last read of the search
+251                 next launch, so that its T0 is 256
+255                 row 0 works on candidate 255 and loads the next search's rows
+276                 cost and position of the search's best in the running-best
+                    registers
+=================== ==============================================================
+
+The hand-over rotation follows from the cycle in which row i loads. At the
+end of cycle ``16 dy' + 15 + i`` row i has finished candidate
+``16 dy' + 15``. Row i + 1 is on candidate ``16 dy' + 14`` in that cycle, so
+its register shows window row ``i + 1 + dy'`` at offset 14. Row i needs that
+window row at offset 0 for candidate ``16 (dy' + 1)``, which takes a
+rotation of 32 - 14 = 18 places. A rotation of 17 would leave every
+candidate with dy' of 1 or more one column off.
+
+Back-to-back searches do not share a read cycle. The last window read of a
+search is at the macro in cycle 251, and the first read of the next search
+in cycle 252.
+
+Cycle table at R = 8
+~~~~~~~~~~~~~~~~~~~~
+
+Array row i serves block rows 2i and 2i + 1 with two window registers and
+two block registers, A for row 2i and B for row 2i + 1. A candidate takes
+two cycles, and row i passes the sum of both halves to row i + 1.
+
+=================== ==============================================================
+cycle               event
+=================== ==============================================================
+-5                  launch, request for window row 0
+2i - 1              A of row i loads window row 2i and block row 2i
+2i                  B of row i loads window row 2i + 1 and block row 2i + 1
+2k + 2i             A of row i works on candidate k with window row 2i + dy' at
+                    offset dx'
+2k + 2i + 1         B of row i works on candidate k with window row 2i + 1 + dy' at
+                    offset dx'
+32 dy' + 30 + 2i    A ends a dy step and takes B of its own row rotated by 17 places
+32 dy' + 31 + 2i    B of row i < 7 ends a dy step and takes A of row i + 1 rotated
+                    by 17 places
+32 m + 41           request for window row 16 + m (m = 0 to 14)
+32 m + 45           window row 16 + m on the bus, B of row 7 loads it
+2k + 19             SAD of candidate k leaves row 7
+489                 request for window row 30, the last read of the search
+507                 next launch, so that its T0 is 512
+531                 cost and position of the search's best in the running-best
+                    registers
+=================== ==============================================================
+
+At the end of cycle ``32 dy' + 30 + 2i`` A has finished candidate
+``16 dy' + 15``. B was last used in the cycle before, for candidate
+``16 dy' + 14``, and has rotated once since, so it shows window row
+``2i + 1 + dy'`` at offset 15. A cycle later B has finished the same
+candidate, and A of row i + 1, last used a cycle earlier for candidate
+``16 dy' + 14``, also shows offset 15. Both hand-overs therefore rotate by
+32 - 15 = 17 places. Serving rows 2i and 2i + 1 from one array row keeps
+every hand-over within two neighbouring registers, so no window row is
+needed after it has been overwritten.
+
+Cost timing
+~~~~~~~~~~~
+
+The cost unit takes a candidate token 6 cycles before its SAD and computes
+the vector cost in those 6 cycles. The saturating sum is registered at the
+end of the SAD's cycle, and the running best compares and loads in the next
+cycle. With STEPS = 16 / R, the token of candidate k arrives in cycle
+``STEPS k + 13``, its cost is in the cost register in cycle
+``STEPS k + 20`` and the best registers hold the result from
+``STEPS k + 21``.
+
+Both tables were checked by the testbench on the RTL. At R = 16 every run
+passes in Verilator and in the four-state simulator. At R = 8 every result
+matches in Verilator, and only the workload run fails, on its own
+throughput check, which assumes 16 rows.
+
 Window slots
 ------------
 
@@ -163,8 +369,17 @@ one read or one write in a cycle. The rules that keep reads and writes apart:
   reference is freed once its seed is known);
 - a slot is reserved for a fill only if its partner slot is free, or holds a
   window that is neither being searched nor next to be searched;
-- a search does not start on a macro that is being filled, and it is next to
-  be searched only once its window is complete.
+- a search does not start on a macro that is being filled, other than in
+  the cycle of its own window's last write, and a window is next to be
+  searched only once it is complete.
+
+A window is complete once its rows 0 to 30 are written. No candidate reads
+row 31 (the last row that a candidate uses is dy + 8 + 15 = 30, at
+dy = 7), so row 31 is taken from the port and not stored. A search may
+launch in the cycle of its own window's last write, because its first read
+reaches the macro a cycle later (cycle -4 of the cycle table), so a fill and
+a read still never meet on a macro. Without this, a block whose rank 1 is
+its sixth projected window would start that search 2 cycles late.
 
 The worst case holds the survivors of block N-1 (six windows), block N's
 projected windows (six) and the first windows of blocks N+1 and N+2: 14
@@ -187,9 +402,10 @@ pulse. This is a qualified crossing: the data do not move while the enable
 that takes them is raised.
 
 Each reset asserts asynchronously into a two-flip-flop synchronizer and
-leaves it synchronously. Two more flip-flops of the domain's clock follow it,
-and the domain's logic reset and its handshake gates come from the last, so
-that both act on the same clock edge and are timed. Every flip-flop other
+leaves it synchronously. Two more flip-flops of the domain's clock follow it.
+The domain's logic reset comes from the last of them, and its handshake
+gates from a copy of that flip-flop, so that both act on the same clock
+edge and are timed. Every flip-flop other
 than the synchronizer's first two has a synchronous reset or none.
 
 A reset of one domain alone:
@@ -211,3 +427,276 @@ A reset of one domain alone:
 - An APB reset alone returns the registers to reset. A running frame goes on
   with its captured configuration, and BUSY reads 1 from the engine's busy
   level, which crosses as a level too. A START during that frame is refused.
+
+Clock trees, clock gates and scan
+---------------------------------
+
+``core_clk`` (667 ps) clocks the engine. ``apb_clk`` (5 ns) clocks the APB
+slave, its registers and the crossing flip-flops on its side. Both enter at
+the south edge.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree is built for bounded skew. The clock pins of the ten SRAM macros
+(one on each window macro, a read and a write clock on each register file)
+are sinks of the ``core_clk`` register tree, with no branch or latency of
+their own, so the macro paths see the same skew as the registers around
+them. Clock nets are routed on M4 to M7. The port budgets count from the
+mean clock arrival at the registers, so the insertion delay of the tree does
+not come out of them. The trees have not been built yet.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``me_clock_gate``, the wrapper of the PDK's
+integrated clock-gating cell (ICGx1), with its test enable on ``scan_en``.
+Synthesis infers no gate of its own. At R = 16 there are 41:
+
+========================================= ====== ===================================
+registers                                 gates  enable
+========================================= ====== ===================================
+window register of each array row         16     load, or use by the row
+block register of each array row          16     load at the start of a search
+window and block row buses                2      read data valid
+window read register                      1      macro read in the cycle before
+block copy of the seed unit               1      block load or seed row
+configuration copy                        1      synchronized start pulse
+result beat store of each block entry     4      beat written to that entry
+========================================= ====== ===================================
+
+At R = 8 each of the eight rows has two window and two block registers, so
+the count is again 41. In shift every gate is open, because its test enable
+is 1. In capture ``scan_en`` is 0 and every gate follows its functional
+enable.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop except the two asynchronously cleared
+stages of each reset synchronizer, four in all, which have no scan twin. The flow
+swaps the flip-flops after the floorplan and stitches 16 chains by location
+after the first global placement. ``scan_in[i]`` feeds chain i, and chain i
+drives ``scan_out[i]`` through a buffer.
+
+======== ========= ===============================================
+chains   clock     flip-flops in the first placement run
+======== ========= ===============================================
+0 to 14  core_clk  1,182 or 1,183 each, 17,744 in all
+15       apb_clk   652
+======== ========= ===============================================
+
+The chains follow these rules:
+
+- No chain mixes clocks.
+- No chain ends on a synchronizer's first stage, which is a flip-flop fed
+  straight from a register of the other clock.
+- Chains are balanced within 10% among those of one clock. The ``apb_clk``
+  domain has only about 650 flip-flops against about 17,750 on
+  ``core_clk``, so its single chain is shorter. That costs no test time,
+  because both clocks shift together and the longest chain sets the shift.
+- The scan flip-flops (SDFHx*) have only an inverting output, QN,
+  so every stage of a chain inverts. Pattern generation must count the
+  inversions of each chain.
+
+Modes
+~~~~~
+
+===== =============================== ======== ========== ================================
+mode  clocks                          scan_en  test_mode  port budgets
+===== =============================== ======== ========== ================================
+func  core_clk 667 ps, apb_clk 5 ns   0        0          as in the interface document
+shift both 10 ns                      1        1          40% of 10 ns on every port, in
+                                                          and out
+===== =============================== ======== ========== ================================
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` set ``scan_en`` and
+``test_mode`` by case analysis. In ``test_mode`` the reset synchronizers are
+bypassed. Each domain's logic reset and the reset of its handshake outputs
+then come straight from the reset pin, so that the tester controls reset in
+capture.
+
+Timing budget
+-------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% derates, early and late, and
+20 ps of uncertainty on ``core_clk``. A stage between two LVT scan
+flip-flops (SDFHx1, 84 ps clock-to-output, 25 ps setup) has:
+
+- 667 - 20 - 84 - 25 = 538 ps for logic and wire with ideal clocks and no
+  derate;
+- 508 ps once the late derate applies to the clock-to-output and the logic,
+  from ``1.05 (84 + t) + 25 <= 647``;
+- about 490 ps once the launch branch of the tree is taken 5% late and the
+  capture branch 5% early. We keep about 18 ps for this, 10% of a branch of
+  about 180 ps below the common point. That branch is an allowance until
+  the tree is built.
+
+Pipeline stages are cut to about 490 ps. SLVT cells are kept for the
+running-best loop and for repair. In the trial synthesis they are 4,977 of
+65,343 cells (7.6%), against a limit of 28%.
+
+The running best compares the registered cost of a candidate with the best
+cost of its search and loads 24 bits (cost and raster position), all in one
+cycle. It cannot be pipelined, because the next candidate's compare must see
+the updated best, and it has no multicycle or false path. The saturating
+cost adder is a stage ahead of it. The loop's endpoints (``best_cost_q`` and
+``best_pos_q`` of ``u_cost``) form their own path group, ``running_best``,
+which must close at SS with slack of 0 or more.
+
+The window read spends 218 ps in the macro, 240 ps with the 10% derate that
+the macro's typical-only view takes, before the 8:1 select and the wire to
+the read register. Every figure that rests on the macro views is an
+estimate.
+
+Every wide-interface input is captured in a flip-flop next to its pin, and
+every output leaves a flip-flop next to its pin, so the port budgets of the
+interface document are spent on wire only. There are two exceptions on the
+inputs: ``res_ready`` and ``wreq_ready`` reach the valid flip-flop of their
+interface through one gate, the hold of that valid. The handshake outputs
+``blk_ready``, ``wreq_valid`` and ``res_valid`` leave their flip-flop through
+an AND gate with the domain's reset copy. Paths between the two clocks, and
+from the reset pins to the synchronizers, are bounded at 667 ps with no
+hold check, and the constraints give the reason for each.
+
+The first placement run, with ideal clocks and no routing, gave:
+
+============================ ================================================
+path group                   worst slack
+============================ ================================================
+``running_best``             +55.1 ps (``best_cost_q`` to ``best_pos_q``)
+``core_clk``                 -136.5 ps, total -7.33 ns, on the scheduler's
+                             rank decode and the adder trees of the array
+                             and the seed unit
+============================ ================================================
+
+The ``core_clk`` miss is open. The run records in ``runs/`` give the paths
+and the fixes that followed.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Window rows enter on the north part of
+the west edge and are written into eight window macros in two columns. The
+array reads them in a channel between the columns, so that a window row
+reaches the array from the side of its macro and never crosses one. Block
+rows enter below the window rows, beside the two block buffer macros. The
+control, the cost unit and the result path sit south of the columns, near
+the ``wreq`` and ``res`` pins and the APB pins.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.4 times as tall as it is wide, with its long
+side west and a margin of 2.16 um (eight rows) from the die edge to the
+core. Its core is sized so that the synthesized cells and the macros fill
+62% of it, before the scan swap. The macro area comes from the LEF sizes
+(33.25 x 46.8 um for a window macro, 8.36 x 28.0 um for a block buffer).
+
+================================ ==========================================
+item                             trial synthesis
+================================ ==========================================
+cells, before the scan swap      10,355.5 um2
+macros                           8 x 1,556.1 + 2 x 234.1 = 12,917.0 um2
+core area at 62%                 (10,355.5 + 12,917.0) / 0.62 = 37,536 um2
+core                             163.134 x 230.310 um, on the site and row grid
+die                              167.454 x 234.630 um, height / width 1.401
+================================ ==========================================
+
+The outline follows the netlist until RTL freeze, when it is frozen.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The window macros stand in two columns of four, abutted within a column,
+with their tops at the north core edge. The east column is flush with the
+east core edge and the west column is mirrored (MY), so that the pins of
+both face the channel. The two block buffer macros stand against the west
+face of the west column, centred on the ``blk`` pins, with their pins facing
+west. Every macro has a 5 um keep-out.
+
+The channel holds the array. In the trial synthesis the array is 31,087
+cells and 5,264 um2 before the scan swap: 9,854 flip-flops and clock gates
+of 2,872 um2, and 2,392 um2 of logic in their fan-in. That is half of the
+block. At the 62% of the outline it needs 8,490 um2 of rows, which over the
+187.2 um of a column (four macros of 46.8 um) is 45.4 um. With a 5 um
+keep-out on each side the channel is 55 um between the macro pin edges
+(55.04 um once on the site grid).
+
+The other two regions are the rows that the macros leave:
+
+============== ======================== =====================================================
+region         rows                     planned contents
+============== ======================== =====================================================
+west strip     28.2 um wide, west of    pin registers of the four wide interfaces, block input,
+               the block buffers        seed unit
+channel        45.0 um wide, between    array, 8:1 read select, read register, write fan-out
+               the keep-outs
+south strip    38.1 um tall, below the  cost and running best, projection, ranking, scheduler,
+               columns                  fetch control, results, APB registers and configuration
+                                        copy
+============== ======================== =====================================================
+
+The placer is given no regions, and the logic falls into them by its
+connections. In a placement of an earlier netlist on the same floorplan,
+79% of the array's flip-flops were
+placed in the channel and 13% in the south strip below it. The seed unit,
+the fetch and most of the scheduler went to the west strip, and the
+projection, the APB registers and the configuration copy to the south strip.
+
+Pins
+~~~~
+
+The 487 wide-interface signals stand on the west edge on M4, north to south
+``wdat``, ``blk``, ``wreq`` and ``res``, each bus in the bit order of the
+reference cache and of mode decision (``flow/pin_order.cfg``). With 4 um
+kept clear at each end of the 230.31 um core edge, the pitch would be
+(230.31 - 8) / 486 = 0.457 um. It is rounded down to whole M4 tracks of
+0.048 um, which gives 9 tracks or 0.432 um, and a wall of 210.0 um from
+y = 222.25 um down to 12.30 um. The ``blk`` pins then span y = 55.5 to
+111.2 um, which is where the block buffers stand.
+
+The other 119 signals go to the south edge on M5: the APB (81), the clocks
+and resets (4) and the test pins (34), with the APB and the test pins in
+groups. No pin is placed on the north or the east edge, where sibling pipes
+abut.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+- The cells take their supply from M1 and M2 rails of 0.018 um along every
+  row.
+- Vertical M9 straps of 1 um, a VDD and a VSS strap in every 7.2 um, run
+  over the full die height (45 straps). They are the block's supply pins.
+  The pitch gives each block buffer macro, 8.36 um wide, both supplies.
+- Horizontal M8 straps of 0.1 um every 28 rows (7.56 um) tie the M9 straps
+  together. They run midway between two rails, because an M8 strap over a
+  rail would cut that rail off from the via stacks along its whole length.
+- Via stacks run from the M9 straps down to every rail that they cross and
+  to the M4 supply pins of the macros. They are at most three cuts wide at a
+  cut pitch of 0.114 um, which keeps them out of most signal tracks.
+
+Signals are routed on M2 to M7, because M1 holds the cell pins, and clocks
+on M4 to M7. M8 and M9 carry power only.
+
+Measured densities
+~~~~~~~~~~~~~~~~~~
+
+These figures come from the first placement run, after the scan swap,
+timing-driven placement and repair:
+
+================================== ========= =========
+region                             density   limit
+================================== ========= =========
+west strip                         54.4%     80%
+channel                            61.0%     80%
+south strip                        55.7%     80%
+core (cells, taps and macros)      67.0%     60 to 75%
+================================== ========= =========
+
+In that run the floorplan check passed all 15 of its items (aspect,
+utilization, macros, keep-outs, rows, pins, layers, region densities, chains
+and their balance within one clock).
+
+Global routing has not been run, so the congestion at the west pin wall,
+over the west column and in the channel has not been judged yet.

@@ -11,7 +11,7 @@ set hide_supply {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9} {
   lappend hide_supply -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$hide_supply $image
+save_image -resolution [setting IMAGE_RESOLUTION 0.1] {*}$hide_supply $image
 
 # DENSITY
 save_image -resolution 0.1 {*}$hide_supply \

@@ -1,0 +1,38 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is setup at SS with
+ideal clocks before the tree, in ps; TNS in ns. Area is the placed design
+area (cells, taps and macros). A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`01_trial_synthesis`
+     - 8ce4a62
+     - synthesis
+     - estimate met
+     - --
+     - --
+     - --
+     - --
+     - 10,355.5 cells
+   * - :doc:`02_first_placement`
+     - df517d3
+     - placement
+     - -136.5
+     - -7.33
+     - not run
+     - not run
+     - not run
+     - 25,186
