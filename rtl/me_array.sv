@@ -30,17 +30,19 @@ module me_array #(
   output logic [5:0]   blk_rd_addr,
   input  logic [127:0] blk_rd_data,
 
-  // candidates to the cost unit
+  // candidates to the cost unit, and their vector cost back for the last row
   output logic         cand_valid,
   output logic         cand_first,
   output logic         cand_parity,
-  output logic [15:0]  sad
+  output logic         cand_parity_next,   // parity of the token a cycle ahead
+  input  logic [33:0]  weighted,           // two words of 17 bits
+  output logic [47:0]  total              // SAD and vector cost in groups of three bits
 );
 
   localparam int STEPS     = 16 / ARRAY_ROWS;
   localparam int SEARCH    = 256 * STEPS;    // cycles per search
   localparam int DY_SHIFT  = 3 + STEPS;      // log2 of 16 x STEPS
-  localparam int COST_LEAD = 13;             // row 0 to the cost unit's first stage
+  localparam int COST_LEAD = 12;             // row 0 to the cost unit's first stage
 
   localparam logic signed [10:0] SEQ_END   = 11'(SEARCH - 6);                        // last count before a launch
   localparam logic signed [10:0] DY_FIRST  = 11'(15 * STEPS + 11);                   // read of window row 16
@@ -79,8 +81,14 @@ module me_array #(
 
   assign launch_ready  = !active_q;
   assign search_active = active_q;
-  assign search_left   = active_q ? 10'(SEARCH - 1) - 10'(count_q) : '0;
   assign search_slot   = slot_q;
+
+  // search_left is SEARCH - 1 - count_q while active, formed a cycle ahead.
+  always_ff @(posedge clk)
+    if (reset)
+      search_left <= '0;
+    else
+      search_left <= (running && count != SEQ_END) ? 10'(SEARCH - 2) - 10'(count) : '0;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -176,7 +184,8 @@ module me_array #(
 
   assign cand_valid  = lead_valid_q[COST_LEAD-1];
   assign cand_first  = lead_first_q[COST_LEAD-1];
-  assign cand_parity = lead_parity_q[COST_LEAD-1];
+  assign cand_parity      = lead_parity_q[COST_LEAD-1];
+  assign cand_parity_next = lead_parity_q[COST_LEAD-2];
 
   // ROW BUSES
   logic [255:0] win_bus_q;
@@ -203,7 +212,8 @@ module me_array #(
   // ROWS
   logic [5:0]   row_token   [ARRAY_ROWS+1];
   logic [255:0] row_window  [ARRAY_ROWS+1];
-  logic [15:0]  row_partial [ARRAY_ROWS+1];
+  logic [35:0]  row_partial [ARRAY_ROWS+1];
+  logic [47:0]  row_total   [ARRAY_ROWS];
 
   assign row_token[0]           = token_q;
   assign row_partial[0]         = '0;
@@ -222,11 +232,13 @@ module me_array #(
       .cur_bus     (cur_bus_q),
       .win_next    (row_window[i+1]),
       .win_out     (row_window[i]),
+      .weighted    (weighted),
       .partial_in  (row_partial[i]),
-      .partial_out (row_partial[i+1])
+      .partial_out (row_partial[i+1]),
+      .total       (row_total[i])
     );
   end
 
-  assign sad = row_partial[ARRAY_ROWS];
+  assign total = row_total[ARRAY_ROWS-1];
 
 endmodule

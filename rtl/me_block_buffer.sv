@@ -156,12 +156,12 @@ module me_block_buffer (
       return 15'(v);
   endfunction
 
+  // rnd(v, 3) is (v + 4) >> 3 for v >= 0 and (v + 3) >> 3, taken arithmetically, for
+  // v < 0: one addition for either sign.
   function automatic logic signed [12:0] round_eighth(input logic signed [14:0] v);
-    logic [14:0] magnitude;
-    logic [11:0] rounded;
-    magnitude = v[14] ? 15'(-v) : 15'(v);
-    rounded   = 12'((magnitude + 15'd4) >> 3);
-    return v[14] ? -13'(rounded) : 13'(rounded);
+    logic signed [15:0] biased;
+    biased = 16'(v) + (v[14] ? 16'sd3 : 16'sd4);
+    return 13'(biased >>> 3);
   endfunction
 
   function automatic logic signed [11:0] clamp_centre(input logic signed [12:0] v);

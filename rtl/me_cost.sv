@@ -8,14 +8,16 @@ module me_cost (
   // search parameters, written at launch
   input  logic         param_en,
   input  logic         param_parity,
-  input  logic [13:0]  param_base_x,     // window centre - predicted vector - 8
+  input  logic [13:0]  param_base_x,     // window centre - predicted vector
   input  logic [13:0]  param_base_y,
 
-  // candidates, six cycles ahead of their SAD
+  // candidates, five cycles ahead of the last array row, which adds their vector cost
   input  logic         cand_valid,
   input  logic         cand_first,
   input  logic         cand_parity,
-  input  logic [15:0]  sad,
+  input  logic         cand_parity_next,
+  output logic [33:0]  weighted,         // two words of 17 bits
+  input  logic [47:0]  total,            // SAD and vector cost in groups of three bits
 
   // search result
   output logic         result_valid,
@@ -41,28 +43,33 @@ module me_cost (
     end
 
   // CANDIDATE TOKENS
-  // Stage s of the token pipeline lines up with stage s of the vector cost.
-  localparam int DEPTH = 7;
+  // The first five stages line up with the vector cost, the rest with the last two stages
+  // of the last array row and the saturating cost.
+  localparam int DEPTH = 8;
 
   logic       valid_q  [DEPTH];
   logic       first_q  [DEPTH];
   logic       parity_q [DEPTH];
   logic [7:0] pos_q    [DEPTH];
+  logic [7:0] pos_next_q;     // pos_q[0] + 1
   logic [7:0] pos;
 
-  assign pos = cand_first ? 8'd0 : pos_q[0] + 8'd1;
+  assign pos = cand_first ? 8'd0 : pos_next_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < DEPTH; s++)
         valid_q[s] <= 1'b0;
-      pos_q[0] <= '0;
+      pos_q[0]   <= '0;
+      pos_next_q <= 8'd1;
     end else begin
       valid_q[0] <= cand_valid;
       for (int s = 1; s < DEPTH; s++)
         valid_q[s] <= valid_q[s-1];
-      if (cand_valid)
-        pos_q[0] <= pos;
+      if (cand_valid) begin
+        pos_q[0]   <= pos;
+        pos_next_q <= pos + 8'd1;
+      end
     end
     first_q[0]  <= cand_first;
     parity_q[0] <= cand_parity;
@@ -74,35 +81,93 @@ module me_cost (
   end
 
   // VECTOR COST
+  // The offset dx - 8 of a candidate is the low nibble of its position with the top bit
+  // inverted, and dy - 8 the high nibble. lambda x vcost is reduced to two words by 3:2
+  // compressors, which the last array row adds as they are.
+  function automatic logic [33:0] compress(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    logic [16:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[15:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [3:0]         base_low_x_q, base_low_y_q;
+  logic [9:0]         base_high_x_q [3];
+  logic [9:0]         base_high_y_q [3];
+  logic [3:0]         offset_x, offset_y;
+  logic [4:0]         low_x, low_y;
   logic signed [13:0] diff_x_q, diff_y_q;
   logic [5:0]         index_x_q, index_y_q;
   logic [7:0]         cost_x_q, cost_y_q;
   logic [8:0]         vcost_q;
-  logic [12:0]        part_low_q;
-  logic [11:0]        part_high_q;
-  logic [16:0]        weighted_q;
+  logic [16:0]        part_q [2];
+  logic [7:0]         lambda_q;     // local copy, the configuration holds for a frame
 
-  always_ff @(posedge clk) begin
-    diff_x_q    <= base_x_q[cand_parity] + 14'(pos[3:0]);
-    diff_y_q    <= base_y_q[cand_parity] + 14'(pos[7:4]);
-    index_x_q   <= cost_index(diff_x_q);
-    index_y_q   <= cost_index(diff_y_q);
-    cost_x_q    <= cost_table[8*index_x_q +: 8];
-    cost_y_q    <= cost_table[8*index_y_q +: 8];
-    vcost_q     <= 9'(cost_x_q) + 9'(cost_y_q);
-    part_low_q  <= 13'(lambda) * 13'(vcost_q[4:0]);
-    part_high_q <= 12'(lambda) * 12'(vcost_q[8:5]);
-    weighted_q  <= 17'(part_low_q) + {part_high_q, 5'd0};
+  logic [16:0] row    [9];
+  logic [16:0] level1 [6];
+  logic [16:0] level2 [4];
+  logic [16:0] level3 [3];
+  logic [16:0] part_d [2];
+
+  always_comb begin
+    for (int i = 0; i < 9; i++)
+      row[i] = vcost_q[i] ? 17'(lambda_q) << i : 17'd0;
+    for (int t = 0; t < 3; t++)
+      {level1[2*t+1], level1[2*t]} = compress(row[3*t], row[3*t+1], row[3*t+2]);
+    for (int t = 0; t < 2; t++)
+      {level2[2*t+1], level2[2*t]} = compress(level1[3*t], level1[3*t+1], level1[3*t+2]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    {part_d[1], part_d[0]} = compress(level3[0], level3[1], level3[2]);
   end
 
+  // A token's search is known a cycle ahead, so its base is read then, with its upper
+  // ten bits also less one and plus one. The offset then adds to the low nibble only.
+  always_ff @(posedge clk) begin
+    base_low_x_q     <= base_x_q[cand_parity_next][3:0];
+    base_low_y_q     <= base_y_q[cand_parity_next][3:0];
+    base_high_x_q[0] <= base_x_q[cand_parity_next][13:4] - 10'd1;
+    base_high_x_q[1] <= base_x_q[cand_parity_next][13:4];
+    base_high_x_q[2] <= base_x_q[cand_parity_next][13:4] + 10'd1;
+    base_high_y_q[0] <= base_y_q[cand_parity_next][13:4] - 10'd1;
+    base_high_y_q[1] <= base_y_q[cand_parity_next][13:4];
+    base_high_y_q[2] <= base_y_q[cand_parity_next][13:4] + 10'd1;
+  end
+
+  assign offset_x = {~pos[3], pos[2:0]};
+  assign offset_y = {~pos[7], pos[6:4]};
+  assign low_x    = {1'b0, base_low_x_q} + {1'b0, offset_x};
+  assign low_y    = {1'b0, base_low_y_q} + {1'b0, offset_y};
+
+  always_ff @(posedge clk) begin
+    diff_x_q      <= {base_high_x_q[2'd1 - 2'(offset_x[3]) + 2'(low_x[4])], low_x[3:0]};
+    diff_y_q      <= {base_high_y_q[2'd1 - 2'(offset_y[3]) + 2'(low_y[4])], low_y[3:0]};
+    index_x_q     <= cost_index(diff_x_q);
+    index_y_q     <= cost_index(diff_y_q);
+    cost_x_q      <= cost_table[8*index_x_q +: 8];
+    cost_y_q      <= cost_table[8*index_y_q +: 8];
+    vcost_q       <= 9'(cost_x_q) + 9'(cost_y_q);
+    lambda_q      <= lambda;
+    part_q        <= part_d;
+  end
+
+  assign weighted = {part_q[1], part_q[0]};
+
   // SATURATING COST
-  logic [17:0] total;
+  // The carries pass from group to group, then the limit.
+  logic [17:0] sum;
   logic [15:0] cost_q;
 
-  assign total = 18'(sad) + 18'(weighted_q);
+  always_comb begin
+    logic carry;
+    carry = 1'b0;
+    for (int j = 0; j < 6; j++) begin
+      sum[3*j +: 3] = carry ? total[18+3*j +: 3] : total[3*j +: 3];
+      carry         = total[36+j] | (total[42+j] & carry);
+    end
+  end
 
   always_ff @(posedge clk)
-    cost_q <= (total > 18'd65535) ? 16'hffff : total[15:0];
+    cost_q <= sum[15:0] | {16{sum[17:16] != 2'd0}};
 
   // RUNNING BEST
   // Compare and load only; the first candidate of a search loads unconditionally.

@@ -35,7 +35,10 @@ module me_fetch (
   input  logic [1:0]   ctx_alloc,
   input  logic         ctx_older,
   input  logic [3:0]   ctx_entry,
-  input  logic [1:0]   ctx_proj_valid,
+  input  logic [11:0]  ctx_centre_valid,  // projected centre known, context c and reference k at 6c + k - 1
+  input  logic [1:0]   ctx_first_now,     // the centre of reference 1 arrives, on first_centre
+  input  logic [11:0]  first_centre_x,
+  input  logic [11:0]  first_centre_y,
   input  logic [1:0]   ctx_r0_running,
   input  logic [9:0]   search_left,
   input  logic [1:0]   ctx_unranked,      // rank 1 not decided, any window may be searched first
@@ -129,7 +132,7 @@ module me_fetch (
   end
 
   // REQUEST CHOICE
-  logic        port_free, fifo_full;
+  logic        port_free, fifo_full, can_issue;
   logic        want_seed, want_r0, issue_seed, issue_r0, issue;
   logic [2:0]  seed_ref;
   logic [1:0]  block;
@@ -139,14 +142,21 @@ module me_fetch (
 
   assign seed_ref  = issued_q + 3'd1;
   assign win_index = 4'(owner_q ? 6 : 0) + 4'(issued_q);
-  assign want_seed = seed_state_q == SEED_ISSUE && ctx_proj_valid[owner_q];
-  assign issue      = port_free && !fifo_full && slot_found && (want_seed || want_r0);
-  assign issue_seed = issue && want_seed;
-  assign issue_r0   = issue && !want_seed;
+  assign want_seed  = seed_state_q == SEED_ISSUE && ctx_centre_valid[win_index];
+  assign can_issue  = port_free && !fifo_full && slot_found;
+  assign issue_seed = can_issue && want_seed;
+  assign issue_r0   = can_issue && !want_seed && want_r0;
+  assign issue      = issue_seed || issue_r0;
 
   assign block    = want_seed ? ctx_entry[2*owner_q +: 2] : r0_next_q;
-  assign centre_x = want_seed ? ctx_centre_x[12*win_index +: 12] : entry_c0_x[12*r0_next_q +: 12];
-  assign centre_y = want_seed ? ctx_centre_y[12*win_index +: 12] : entry_c0_y[12*r0_next_q +: 12];
+  assign centre_x = !want_seed ? entry_c0_x[12*r0_next_q +: 12] :
+                    ctx_first_now[owner_q] ? first_centre_x : ctx_centre_x[12*win_index +: 12];
+  assign centre_y = !want_seed ? entry_c0_y[12*r0_next_q +: 12] :
+                    ctx_first_now[owner_q] ? first_centre_y : ctx_centre_y[12*win_index +: 12];
+
+  // Reference 1 is the first request of its block, so its centre arrives at issued_q 0.
+  first_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(want_seed && ctx_first_now[owner_q] && issued_q != 3'd0));
   assign addr_x   = 14'(entry_pos_x[12*block +: 12]) + 14'(centre_x) - 14'sd8;
   assign addr_y   = 14'(entry_pos_y[12*block +: 12]) + 14'(centre_y) - 14'sd8;
 

@@ -11,6 +11,7 @@ module me_rank (
   // rank 1, a cycle after the sixth seed
   output logic        first_valid,
   output logic [2:0]  first_ref,
+  output logic [5:0]  first_sel,     // one-hot, bit k for reference k+1
 
   // all ranks, two cycles after the sixth seed; rank j at [3(j-1)+:3]
   output logic        list_valid,
@@ -47,8 +48,9 @@ module me_rank (
   end
 
   // RANK 1
-  logic       min_ahead;
-  logic [2:0] min_index_q;
+  logic        min_ahead;
+  logic [2:0]  min_index_q;
+  logic [5:0]  min_sel_q;
   logic [15:0] min_cost_q;
 
   assign min_ahead = seed_cost < min_cost_q || (seed_cost == min_cost_q && index < min_index_q);
@@ -61,10 +63,13 @@ module me_rank (
     if (seed_valid && (count_q == 3'd0 || min_ahead)) begin
       min_cost_q  <= seed_cost;
       min_index_q <= index;
+      for (int k = 0; k < 6; k++)
+        min_sel_q[k] <= index == 3'(k);
     end
   end
 
   assign first_ref = min_index_q + 3'd1;
+  assign first_sel = min_sel_q;
 
   // ALL RANKS
   logic [2:0] place [6];

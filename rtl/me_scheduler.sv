@@ -27,7 +27,8 @@ module me_scheduler (
   output logic [1:0]   ctx_alloc,
   output logic         ctx_older,
   output logic [3:0]   ctx_entry,
-  output logic [1:0]   ctx_proj_valid,
+  output logic [11:0]  ctx_centre_valid,
+  output logic [1:0]   ctx_first_now,      // the centre of reference 1 arrives
   output logic [1:0]   ctx_r0_running,
   output logic [1:0]   ctx_unranked,
   output logic [143:0] ctx_centre_x,
@@ -59,20 +60,25 @@ module me_scheduler (
   output logic [15:0]  proj_mv_x,
   output logic [15:0]  proj_mv_y,
   output logic [3:0]   proj_tag,
-  input  logic         proj_out_valid,
+  input  logic         proj_out_valid,     // one reference a cycle
+  input  logic         proj_out_first,
+  input  logic [2:0]   proj_out_ref,
   input  logic [3:0]   proj_out_tag,
-  input  logic [71:0]  proj_centre_x,
-  input  logic [71:0]  proj_centre_y,
+  input  logic [11:0]  proj_centre_x,
+  input  logic [11:0]  proj_centre_y,
 
   // seeds
   input  logic         seed_valid,
   input  logic         seed_ctx,
   input  logic [2:0]   seed_ref,
   input  logic [15:0]  seed_cost,
+  input  logic [15:0]  rank_cost,
   input  logic         look_ctx,
   input  logic [2:0]   look_ref,
-  output logic [13:0]  look_diff_x,
-  output logic [13:0]  look_diff_y,
+  output logic [11:0]  look_centre_x,
+  output logic [11:0]  look_centre_y,
+  output logic [12:0]  look_pf_x,
+  output logic [12:0]  look_pf_y,
 
   // result beats
   output logic         beat_en,
@@ -89,17 +95,23 @@ module me_scheduler (
   logic        busy_q      [2];
   logic [1:0]  entry_q     [2];
   logic        r0_done_q   [2];
-  logic        proj_q      [2];
+  logic [5:0]  proj_q      [2];     // projected centres known, by reference
   logic [15:0] best_q      [2];     // reference 0 and the ranks that a decision may use
   logic [16:0] limit_q     [2];     // best + margin
   logic        stale_q     [2];
+  logic [5:0]  over_q      [2];     // seed above the limit, bit k for reference k+1
+  logic        recheck_q   [2];     // over_q waits for a new limit
   logic [2:0]  next_q      [2];     // next rank to decide, 7 when all are decided
+  logic [5:0]  cand_q      [2];     // reference at rank next_q, one-hot
+  logic [2:0]  cand_ref_q  [2];
   logic [3:0]  open_q      [2];     // ranks 1 to 4 searched without a result yet
   logic        ready_q     [2];     // a decided survivor waits for the array
   logic [2:0]  ready_rank_q[2];
   logic [2:0]  ready_ref_q [2];
+  logic [3:0]  ready_slot_q[2];
+  logic [11:0] ready_cx_q  [2];
+  logic [11:0] ready_cy_q  [2];
   logic        first_q     [2];
-  logic [2:0]  first_ref_q [2];
   logic        ranked_q    [2];
   logic [17:0] list_q      [2];
   logic [15:0] seed_q      [2][6];
@@ -116,12 +128,19 @@ module me_scheduler (
     assign ctx_busy[c]         = busy_q[c];
     assign ctx_entry[2*c +: 2] = entry_q[c];
 
-    // Fetch sees the projected centres in the cycle they arrive.
-    assign proj_now          = proj_out_valid && proj_out_tag[0] == 1'(c);
-    assign ctx_proj_valid[c] = proj_q[c] || proj_now;
+    // The window of reference 1 may be requested in the cycle its centre arrives, so
+    // fetch sees that centre at once. The others arrive a cycle apart and cannot be
+    // requested before the cycle after, so fetch reads them from the registers.
+    assign proj_now         = proj_out_first && proj_out_tag[0] == 1'(c);
+    assign ctx_first_now[c] = proj_now;
     for (genvar k = 0; k < 6; k++) begin : g_centre
-      assign ctx_centre_x[12*(6*c+k) +: 12] = proj_now ? proj_centre_x[12*k +: 12] : centre_x_q[c][k];
-      assign ctx_centre_y[12*(6*c+k) +: 12] = proj_now ? proj_centre_y[12*k +: 12] : centre_y_q[c][k];
+      if (k == 0) begin : g_first
+        assign ctx_centre_valid[6*c+k] = proj_q[c][k] || proj_now;
+      end else begin : g_later
+        assign ctx_centre_valid[6*c+k] = proj_q[c][k];
+      end
+      assign ctx_centre_x[12*(6*c+k) +: 12] = centre_x_q[c][k];
+      assign ctx_centre_y[12*(6*c+k) +: 12] = centre_y_q[c][k];
     end
   end
 
@@ -142,31 +161,71 @@ module me_scheduler (
   logic        current_r0_q, current_ctx_q;
 
   // RESULT STAGE
+  // Results come back in launch order, so the parity of the next one is known, and its
+  // block best and window centre are read a cycle ahead. Results are a search apart, so
+  // no best changes in between. The vector adds dx - 8 to the low nibble only, and takes
+  // the upper eight bits from three values formed ahead: centre - 1, centre and
+  // centre + 1.
   logic        res_q, res_r0_q, res_ctx_q;
   logic [1:0]  res_entry_q;
   logic [2:0]  res_rank_q, res_ref_q;
   logic [15:0] res_cost_q;
   logic [11:0] res_vec_x_q, res_vec_y_q;
+  logic        next_parity_q;
+  logic [15:0] ahead_best_q;
+  logic        res_better_q;     // the result is below the block best
+  logic [3:0]  ahead_cx_q, ahead_cy_q;
+  logic [7:0]  ahead_x_q [3];
+  logic [7:0]  ahead_y_q [3];
+  logic [3:0]  offset_x, offset_y;
+  logic [4:0]  low_x, low_y;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      next_parity_q <= 1'b0;
+    else if (result_valid)
+      next_parity_q <= !next_parity_q;
+    ahead_best_q <= best_q[rec_ctx_q[next_parity_q]];
+    ahead_cx_q   <= rec_cx_q[next_parity_q][3:0];
+    ahead_cy_q   <= rec_cy_q[next_parity_q][3:0];
+    ahead_x_q[0] <= rec_cx_q[next_parity_q][11:4] - 8'd1;
+    ahead_x_q[1] <= rec_cx_q[next_parity_q][11:4];
+    ahead_x_q[2] <= rec_cx_q[next_parity_q][11:4] + 8'd1;
+    ahead_y_q[0] <= rec_cy_q[next_parity_q][11:4] - 8'd1;
+    ahead_y_q[1] <= rec_cy_q[next_parity_q][11:4];
+    ahead_y_q[2] <= rec_cy_q[next_parity_q][11:4] + 8'd1;
+  end
+
+  assign offset_x = {!result_pos[3], result_pos[2:0]};
+  assign offset_y = {!result_pos[7], result_pos[6:4]};
+  assign low_x    = {1'b0, ahead_cx_q} + {1'b0, offset_x};
+  assign low_y    = {1'b0, ahead_cy_q} + {1'b0, offset_y};
 
   always_ff @(posedge clk) begin
     if (reset)
       res_q <= 1'b0;
     else
       res_q <= result_valid;
-    res_r0_q    <= rec_r0_q[result_parity];
-    res_ctx_q   <= rec_ctx_q[result_parity];
-    res_entry_q <= rec_entry_q[result_parity];
-    res_rank_q  <= rec_rank_q[result_parity];
-    res_ref_q   <= rec_ref_q[result_parity];
-    res_cost_q  <= result_cost;
-    res_vec_x_q <= rec_cx_q[result_parity] + 12'(result_pos[3:0]) - 12'd8;
-    res_vec_y_q <= rec_cy_q[result_parity] + 12'(result_pos[7:4]) - 12'd8;
+    res_r0_q     <= rec_r0_q[result_parity];
+    res_ctx_q    <= rec_ctx_q[result_parity];
+    res_entry_q  <= rec_entry_q[result_parity];
+    res_rank_q   <= rec_rank_q[result_parity];
+    res_ref_q    <= rec_ref_q[result_parity];
+    res_cost_q   <= result_cost;
+    res_better_q <= result_cost < ahead_best_q;
+    res_vec_x_q  <= {ahead_x_q[2'd1 - 2'(offset_x[3]) + 2'(low_x[4])], low_x[3:0]};
+    res_vec_y_q  <= {ahead_y_q[2'd1 - 2'(offset_y[3]) + 2'(low_y[4])], low_y[3:0]};
   end
+
+  // The next result's parity is the one the cost unit reports.
+  parity_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(result_valid && result_parity != next_parity_q));
 
   // RANKING
   logic        rank_ctx_q;
   logic        first_valid, list_valid;
   logic [2:0]  first_ref;
+  logic [5:0]  first_sel;
   logic [17:0] list_ref;
 
   me_rank u_rank (
@@ -174,9 +233,10 @@ module me_scheduler (
     .reset       (reset),
     .seed_valid  (seed_valid),
     .seed_ref    (seed_ref),
-    .seed_cost   (seed_cost),
+    .seed_cost   (rank_cost),
     .first_valid (first_valid),
     .first_ref   (first_ref),
+    .first_sel   (first_sel),
     .list_valid  (list_valid),
     .list_ref    (list_ref)
   );
@@ -186,12 +246,18 @@ module me_scheduler (
       rank_ctx_q <= seed_ctx;
 
   // DECISION
-  // Rank j is held against reference 0 and ranks 1 to j-2; one decision a cycle.
+  // Rank j is held against reference 0 and ranks 1 to j-2; one decision a cycle. Each
+  // context keeps the reference of its next rank one-hot, and over_q keeps every seed
+  // compared with the limit, so a decision reads no seed by index.
   logic        can_decide [2];
+  logic        win        [2];     // the context decides in this cycle
+  logic        drop_now   [2];
+  logic [5:0]  cand_sel   [2];
   logic [2:0]  cand_ref   [2];
-  logic        decide, decide_ctx, drop;
-  logic [2:0]  decide_ref, decide_rank;
-  logic [15:0] decide_seed;
+  logic [2:0]  ref_stay   [2];     // candidate of the next cycle without a decision
+  logic [2:0]  ref_next   [2];     // and after one
+  logic        over_seed  [2];
+  logic        decide_ctx;
 
   function automatic logic [3:0] below(input logic [2:0] rank);
     case (rank)
@@ -203,28 +269,70 @@ module me_scheduler (
     endcase
   endfunction
 
+  function automatic logic [2:0] at_rank(input logic [17:0] list, input logic [2:0] rank);
+    case (rank)
+      3'd1:    return list[2:0];
+      3'd2:    return list[5:3];
+      3'd3:    return list[8:6];
+      3'd4:    return list[11:9];
+      3'd5:    return list[14:12];
+      3'd6:    return list[17:15];
+      default: return 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] one_hot(input logic [2:0] reference);
+    for (int k = 0; k < 6; k++)
+      one_hot[k] = reference == 3'(k + 1);
+  endfunction
+
   for (genvar c = 0; c < 2; c++) begin : g_decide
-    logic first_now, first_known;
-    logic [2:0] rank1_ref;
+    logic        first_now, first_known, list_now;
+    logic [17:0] list_src;
 
     // Rank 1 is decided in the cycle the ranking unit finds it.
-    assign first_now     = first_valid && rank_ctx_q == 1'(c);
-    assign first_known   = first_q[c] || first_now;
-    assign rank1_ref     = first_q[c] ? first_ref_q[c] : first_ref;
-    assign cand_ref[c]   = (next_q[c] == 3'd1) ? rank1_ref : list_q[c][3*(next_q[c]-3'd1) +: 3];
+    assign first_now   = first_valid && rank_ctx_q == 1'(c);
+    assign list_now    = list_valid && rank_ctx_q == 1'(c);
+    assign first_known = first_q[c] || first_now;
+    assign cand_sel[c] = first_now ? first_sel : cand_q[c];
+    assign cand_ref[c] = first_now ? first_ref : cand_ref_q[c];
+    assign drop_now[c] = closing_q[c] || (cand_sel[c] & over_q[c]) != '0;
+    assign over_seed[c] = {1'b0, seed_cost} > limit_q[c];
+
     // After a drop every later rank drops too, since seeds rise with the rank and the
     // best only falls, so a closing context needs no results to decide.
     assign can_decide[c] = busy_q[c] && r0_done_q[c] && !ready_q[c] && next_q[c] <= 3'd6 &&
                            (next_q[c] == 3'd1 ? first_known : ranked_q[c]) && !res_q &&
-                           (closing_q[c] || (!stale_q[c] && (open_q[c] & below(next_q[c])) == '0));
+                           (closing_q[c] || (!stale_q[c] && !recheck_q[c] && (open_q[c] & below(next_q[c])) == '0));
+    assign win[c]      = can_decide[c] && (older_q == 1'(c) || !can_decide[1-c]);
+
+    assign list_src    = list_now ? list_ref : list_q[c];
+    assign ref_stay[c] = (next_q[c] == 3'd1 || !list_now) ? cand_ref[c] : at_rank(list_ref, next_q[c]);
+    assign ref_next[c] = at_rank(list_src, next_q[c] + 3'd1);
   end
 
-  assign decide      = can_decide[0] || can_decide[1];
-  assign decide_ctx  = can_decide[older_q] ? older_q : !older_q;
-  assign decide_ref  = cand_ref[decide_ctx];
-  assign decide_rank = next_q[decide_ctx];
-  assign decide_seed = seed_q[decide_ctx][decide_ref - 3'd1];
-  assign drop        = closing_q[decide_ctx] || {1'b0, decide_seed} > limit_q[decide_ctx];
+  assign decide_ctx = can_decide[older_q] ? older_q : !older_q;
+
+  // Seed, centre and slot of each context's candidate
+  logic [15:0] cand_seed [2];
+  logic [11:0] cand_cx   [2];
+  logic [11:0] cand_cy   [2];
+  logic [3:0]  cand_slot [2];
+
+  always_comb
+    for (int c = 0; c < 2; c++) begin
+      cand_seed[c] = '0;
+      cand_cx[c]   = '0;
+      cand_cy[c]   = '0;
+      cand_slot[c] = '0;
+      for (int k = 0; k < 6; k++)
+        if (cand_sel[c][k]) begin
+          cand_seed[c] = cand_seed[c] | seed_q[c][k];
+          cand_cx[c]   = cand_cx[c] | centre_x_q[c][k];
+          cand_cy[c]   = cand_cy[c] | centre_y_q[c][k];
+          cand_slot[c] = cand_slot[c] | win_slot[4*(6*c+k) +: 4];
+        end
+    end
 
   // LAUNCH
   // An R0 search takes a free context, or reserves one whose remaining ranks all drop.
@@ -233,6 +341,7 @@ module me_scheduler (
   logic        closing_free;
   logic [1:0]  r0_ptr_q;
   logic [3:0]  r0_cand_slot;
+  logic [3:0]  r0_ok;
   logic        r0_can;
   logic        surv_can [2];
   logic [3:0]  surv_slot [2];
@@ -243,14 +352,19 @@ module me_scheduler (
   assign any_free     = !busy_q[0] || !busy_q[1] || closing_free;
   assign free_ctx     = (!busy_q[0] || !busy_q[1]) ? busy_q[0] : !(closing_q[0] && !reserve_q[0]);
   assign r0_cand_slot = r0_slot[4*r0_ptr_q +: 4];
-  assign r0_can       = entry_rows_valid[r0_ptr_q] && r0_full[r0_ptr_q] && !slot_filling[r0_cand_slot ^ 4'd1];
+  assign r0_can       = r0_ok[r0_ptr_q];
 
+  for (genvar e = 0; e < 4; e++) begin : g_r0_ok
+    assign r0_ok[e] = entry_rows_valid[e] && r0_full[e] && !slot_filling[r0_slot[4*e +: 4] ^ 4'd1];
+  end
+
+  // The slot and centre of a survivor are taken at its decision.
   for (genvar c = 0; c < 2; c++) begin : g_surv
     logic [3:0] index;
 
     assign index        = 4'(c * 6) + 4'(ready_ref_q[c]) - 4'd1;
-    assign surv_slot[c] = win_slot[4*index +: 4];
-    assign surv_can[c]  = ready_q[c] && win_full[index] && !slot_filling[surv_slot[c] ^ 4'd1];
+    assign surv_slot[c] = ready_slot_q[c];
+    assign surv_can[c]  = ready_q[c] && win_full[index] && !slot_filling[ready_slot_q[c] ^ 4'd1];
   end
 
   assign take_r0    = launch_ready && any_free && r0_can;
@@ -266,29 +380,50 @@ module me_scheduler (
   assign l_entry = take_r0 ? r0_ptr_q : entry_q[launch_ctx];
   assign l_rank  = take_r0 ? 3'd0 : ready_rank_q[launch_ctx];
   assign l_ref   = take_r0 ? 3'd0 : ready_ref_q[launch_ctx];
-  assign l_cx    = take_r0 ? entry_c0_x[12*r0_ptr_q +: 12] : centre_x_q[launch_ctx][ready_ref_q[launch_ctx] - 3'd1];
-  assign l_cy    = take_r0 ? entry_c0_y[12*r0_ptr_q +: 12] : centre_y_q[launch_ctx][ready_ref_q[launch_ctx] - 3'd1];
+  assign l_cx    = take_r0 ? entry_c0_x[12*r0_ptr_q +: 12] : ready_cx_q[launch_ctx];
+  assign l_cy    = take_r0 ? entry_c0_y[12*r0_ptr_q +: 12] : ready_cy_q[launch_ctx];
 
   assign launch_slot   = take_r0 ? r0_cand_slot : surv_slot[launch_ctx];
   assign launch_entry  = l_entry;
   assign launch_parity = parity_q;
 
-  // Cost parameters follow a cycle after the launch, from the search record.
-  logic param_parity_q;
+  // COST PARAMETERS
+  // The operands are read from the search record a cycle after the launch, their
+  // difference is formed in two halves of 7 bits a cycle later, and the base goes to the
+  // cost unit a cycle after that, long before the first candidate.
+  logic        param_stage_q, param_half_q;
+  logic        stage_parity_q, half_parity_q, param_parity_q;
+  logic [11:0] param_cx_q, param_cy_q;
+  logic [12:0] param_pf_x_q, param_pf_y_q;
+  logic [7:0]  base_low_x_q, base_low_y_q;       // bit 7 borrows from the upper half
+  logic [6:0]  base_high_x_q, base_high_y_q;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      param_en <= 1'b0;
-    else
-      param_en <= launch;
-    param_parity_q <= parity_q;
+    if (reset) begin
+      param_stage_q <= 1'b0;
+      param_half_q  <= 1'b0;
+      param_en      <= 1'b0;
+    end else begin
+      param_stage_q <= launch;
+      param_half_q  <= param_stage_q;
+      param_en      <= param_half_q;
+    end
+    stage_parity_q <= parity_q;
+    half_parity_q  <= stage_parity_q;
+    param_parity_q <= half_parity_q;
+    param_cx_q     <= rec_cx_q[stage_parity_q];
+    param_cy_q     <= rec_cy_q[stage_parity_q];
+    param_pf_x_q   <= entry_pf_x[13*rec_entry_q[stage_parity_q] +: 13];
+    param_pf_y_q   <= entry_pf_y[13*rec_entry_q[stage_parity_q] +: 13];
+    base_low_x_q   <= {1'b0, param_cx_q[6:0]} - {1'b0, param_pf_x_q[6:0]};
+    base_low_y_q   <= {1'b0, param_cy_q[6:0]} - {1'b0, param_pf_y_q[6:0]};
+    base_high_x_q  <= 7'(signed'(param_cx_q[11:7])) - 7'(signed'(param_pf_x_q[12:7]));
+    base_high_y_q  <= 7'(signed'(param_cy_q[11:7])) - 7'(signed'(param_pf_y_q[12:7]));
   end
 
   assign param_parity = param_parity_q;
-  assign param_base_x = 14'(signed'(rec_cx_q[param_parity_q])) -
-                        14'(signed'(entry_pf_x[13*rec_entry_q[param_parity_q] +: 13])) - 14'sd8;
-  assign param_base_y = 14'(signed'(rec_cy_q[param_parity_q])) -
-                        14'(signed'(entry_pf_y[13*rec_entry_q[param_parity_q] +: 13])) - 14'sd8;
+  assign param_base_x = {base_high_x_q - 7'(base_low_x_q[7]), base_low_x_q[6:0]};
+  assign param_base_y = {base_high_y_q - 7'(base_low_y_q[7]), base_low_y_q[6:0]};
 
   assign r0_launch       = take_r0;
   assign r0_launch_entry = r0_ptr_q;
@@ -341,26 +476,35 @@ module me_scheduler (
   // SLOT HOLD AND RELEASE
   always_comb begin
     slot_hold = '0;
-    if (search_active)
-      slot_hold[search_slot] = 1'b1;
-    if (r0_full[r0_ptr_q])
-      slot_hold[r0_cand_slot] = 1'b1;
-    for (int c = 0; c < 2; c++)
-      if (ready_q[c])
-        slot_hold[surv_slot[c]] = 1'b1;
+    for (int s = 0; s < 16; s++) begin
+      if (search_active && search_slot == 4'(s))
+        slot_hold[s] = 1'b1;
+      if (r0_full[r0_ptr_q] && r0_cand_slot == 4'(s))
+        slot_hold[s] = 1'b1;
+      for (int c = 0; c < 2; c++)
+        if (ready_q[c] && surv_slot[c] == 4'(s))
+          slot_hold[s] = 1'b1;
+    end
   end
 
   // Slots are freed a cycle after the search or the drop that frees them.
+  logic [15:0] drop_slots;
+
+  always_comb begin
+    drop_slots = '0;
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 6; k++)
+        for (int s = 0; s < 16; s++)
+          if (win[c] && drop_now[c] && cand_sel[c][k] && win_slot[4*(6*c+k) +: 4] == 4'(s))
+            drop_slots[s] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       slot_release <= '0;
-    else begin
-      slot_release <= '0;
-      if (search_done)
-        slot_release[search_done_slot] <= 1'b1;
-      if (decide && drop)
-        slot_release[win_slot[4*(4'(decide_ctx ? 6 : 0) + 4'(decide_ref) - 4'd1) +: 4]] <= 1'b1;
-    end
+    else
+      for (int s = 0; s < 16; s++)
+        slot_release[s] <= (search_done && search_done_slot == 4'(s)) || drop_slots[s];
   end
 
   // CONTEXT UPDATE
@@ -370,8 +514,9 @@ module me_scheduler (
       for (int c = 0; c < 2; c++) begin
         busy_q[c]    <= 1'b0;
         r0_done_q[c] <= 1'b0;
-        proj_q[c]    <= 1'b0;
+        proj_q[c]    <= '0;
         stale_q[c]   <= 1'b0;
+        recheck_q[c] <= 1'b0;
         next_q[c]    <= 3'd1;
         open_q[c]    <= '0;
         ready_q[c]   <= 1'b0;
@@ -382,9 +527,16 @@ module me_scheduler (
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
+        // A new limit is compared with the seeds in the cycle after it is formed.
+        if (recheck_q[c]) begin
+          for (int k = 0; k < 6; k++)
+            over_q[c][k] <= {1'b0, seed_q[c][k]} > limit_q[c];
+          recheck_q[c] <= 1'b0;
+        end
         if (stale_q[c]) begin
-          limit_q[c] <= 17'(best_q[c]) + 17'(margin);
-          stale_q[c] <= 1'b0;
+          limit_q[c]   <= 17'(best_q[c]) + 17'(margin);
+          stale_q[c]   <= 1'b0;
+          recheck_q[c] <= 1'b1;
         end
         if (release_now[c]) begin
           busy_q[c]    <= 1'b0;
@@ -396,7 +548,7 @@ module me_scheduler (
           busy_q[c]    <= 1'b1;
           entry_q[c]   <= alloc_entry[c];
           r0_done_q[c] <= 1'b0;
-          proj_q[c]    <= 1'b0;
+          proj_q[c]    <= '0;
           next_q[c]    <= 3'd1;
           open_q[c]    <= '0;
           ready_q[c]   <= 1'b0;
@@ -422,8 +574,9 @@ module me_scheduler (
       // survivor launched
       if (take_ctx) begin
         ready_q[launch_ctx] <= 1'b0;
-        if (ready_rank_q[launch_ctx] <= 3'd4)
-          open_q[launch_ctx][2'(ready_rank_q[launch_ctx] - 3'd1)] <= 1'b1;
+        for (int j = 0; j < 4; j++)
+          if (ready_rank_q[launch_ctx] == 3'(j + 1))
+            open_q[launch_ctx][j] <= 1'b1;
       end
 
       // search result
@@ -434,8 +587,10 @@ module me_scheduler (
           r0_done_q[res_ctx_q] <= 1'b1;
         end else if (res_rank_q <= 3'd4 && busy_q[res_ctx_q] && entry_q[res_ctx_q] == res_entry_q) begin
           // merge into the block best
-          open_q[res_ctx_q][2'(res_rank_q - 3'd1)] <= 1'b0;
-          if (res_cost_q < best_q[res_ctx_q]) begin
+          for (int j = 0; j < 4; j++)
+            if (res_rank_q == 3'(j + 1))
+              open_q[res_ctx_q][j] <= 1'b0;
+          if (res_better_q) begin
             best_q[res_ctx_q]  <= res_cost_q;
             stale_q[res_ctx_q] <= 1'b1;
           end
@@ -443,35 +598,45 @@ module me_scheduler (
       end
 
       // projected centres
-      if (proj_out_valid) begin
-        proj_q[proj_out_tag[0]] <= 1'b1;
-        for (int k = 0; k < 6; k++) begin
-          centre_x_q[proj_out_tag[0]][k] <= proj_centre_x[12*k +: 12];
-          centre_y_q[proj_out_tag[0]][k] <= proj_centre_y[12*k +: 12];
-        end
-      end
+      if (proj_out_valid)
+        for (int c = 0; c < 2; c++)
+          for (int k = 0; k < 6; k++)
+            if (proj_out_tag[0] == 1'(c) && proj_out_ref == 3'(k)) begin
+              proj_q[c][k]     <= 1'b1;
+              centre_x_q[c][k] <= proj_centre_x;
+              centre_y_q[c][k] <= proj_centre_y;
+            end
 
       // seeds and ranking
       if (seed_valid)
-        seed_q[seed_ctx][seed_ref - 3'd1] <= seed_cost;
-      if (first_valid) begin
-        first_q[rank_ctx_q]     <= 1'b1;
-        first_ref_q[rank_ctx_q] <= first_ref;
-      end
+        for (int c = 0; c < 2; c++)
+          for (int k = 0; k < 6; k++)
+            if (seed_ctx == 1'(c) && seed_ref == 3'(k + 1)) begin
+              seed_q[c][k] <= seed_cost;
+              over_q[c][k] <= over_seed[c];
+            end
+      if (first_valid)
+        first_q[rank_ctx_q] <= 1'b1;
       if (list_valid) begin
         ranked_q[rank_ctx_q] <= 1'b1;
         list_q[rank_ctx_q]   <= list_ref;
       end
 
       // decision
-      if (decide) begin
-        next_q[decide_ctx] <= decide_rank + 3'd1;
-        if (drop)
-          closing_q[decide_ctx] <= 1'b1;
-        else begin
-          ready_q[decide_ctx]      <= 1'b1;
-          ready_rank_q[decide_ctx] <= decide_rank;
-          ready_ref_q[decide_ctx]  <= decide_ref;
+      for (int c = 0; c < 2; c++) begin
+        cand_ref_q[c] <= win[c] ? ref_next[c] : ref_stay[c];
+        cand_q[c]     <= one_hot(win[c] ? ref_next[c] : ref_stay[c]);
+        if (win[c]) begin
+          next_q[c]       <= next_q[c] + 3'd1;
+          ready_rank_q[c] <= next_q[c];
+          ready_ref_q[c]  <= cand_ref[c];
+          ready_slot_q[c] <= cand_slot[c];
+          ready_cx_q[c]   <= cand_cx[c];
+          ready_cy_q[c]   <= cand_cy[c];
+          if (drop_now[c])
+            closing_q[c] <= 1'b1;
+          else
+            ready_q[c] <= 1'b1;
         end
       end
     end
@@ -490,35 +655,55 @@ module me_scheduler (
   assign proj_tag   = {3'd0, res_ctx_q};
 
   // SEED LOOK-UP
-  assign look_diff_x = 14'(signed'(centre_x_q[look_ctx][look_ref - 3'd1])) -
-                       14'(signed'(entry_pf_x[13*entry_q[look_ctx] +: 13]));
-  assign look_diff_y = 14'(signed'(centre_y_q[look_ctx][look_ref - 3'd1])) -
-                       14'(signed'(entry_pf_y[13*entry_q[look_ctx] +: 13]));
+  assign look_centre_x = centre_x_q[look_ctx][look_ref - 3'd1];
+  assign look_centre_y = centre_y_q[look_ctx][look_ref - 3'd1];
+  assign look_pf_x     = entry_pf_x[13*entry_q[look_ctx] +: 13];
+  assign look_pf_y     = entry_pf_y[13*entry_q[look_ctx] +: 13];
 
   // RESULT BEATS
+  // The fields of both contexts' candidates are registered, and the context that decides
+  // picks them behind the registers, so that the late choice drives one register.
+  logic [1:0]  beat_entry_q [2];
+  logic [2:0]  beat_index_q [2];
+  logic [15:0] beat_cost_q  [2];
+  logic [11:0] beat_vec_x_q [2];
+  logic [11:0] beat_vec_y_q [2];
+  logic [2:0]  beat_ref_q   [2];
+  logic        beat_searched_q;
+  logic        beat_ctx_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_en <= 1'b0;
     end else begin
-      beat_en <= res_q || (decide && drop);
+      beat_en <= res_q || (win[0] && drop_now[0]) || (win[1] && drop_now[1]);
     end
-    if (res_q) begin
-      beat_entry    <= res_entry_q;
-      beat_index    <= res_rank_q;
-      beat_cost     <= res_cost_q;
-      beat_vec_x    <= res_vec_x_q;
-      beat_vec_y    <= res_vec_y_q;
-      beat_ref      <= res_ref_q;
-      beat_searched <= 1'b1;
-    end else begin
-      beat_entry    <= entry_q[decide_ctx];
-      beat_index    <= decide_rank;
-      beat_cost     <= decide_seed;
-      beat_vec_x    <= centre_x_q[decide_ctx][decide_ref - 3'd1];
-      beat_vec_y    <= centre_y_q[decide_ctx][decide_ref - 3'd1];
-      beat_ref      <= decide_ref;
-      beat_searched <= 1'b0;
-    end
+    beat_searched_q <= res_q;
+    beat_ctx_q      <= !res_q && decide_ctx;
+    for (int c = 0; c < 2; c++)
+      if (res_q) begin
+        beat_entry_q[c] <= res_entry_q;
+        beat_index_q[c] <= res_rank_q;
+        beat_cost_q[c]  <= res_cost_q;
+        beat_vec_x_q[c] <= res_vec_x_q;
+        beat_vec_y_q[c] <= res_vec_y_q;
+        beat_ref_q[c]   <= res_ref_q;
+      end else begin
+        beat_entry_q[c] <= entry_q[c];
+        beat_index_q[c] <= next_q[c];
+        beat_cost_q[c]  <= cand_seed[c];
+        beat_vec_x_q[c] <= cand_cx[c];
+        beat_vec_y_q[c] <= cand_cy[c];
+        beat_ref_q[c]   <= cand_ref[c];
+      end
   end
+
+  assign beat_entry    = beat_entry_q[beat_ctx_q];
+  assign beat_index    = beat_index_q[beat_ctx_q];
+  assign beat_cost     = beat_cost_q[beat_ctx_q];
+  assign beat_vec_x    = beat_vec_x_q[beat_ctx_q];
+  assign beat_vec_y    = beat_vec_y_q[beat_ctx_q];
+  assign beat_ref      = beat_ref_q[beat_ctx_q];
+  assign beat_searched = beat_searched_q;
 
 endmodule

@@ -183,8 +183,9 @@ module seaward_me #(
   logic        search_active, search_done;
   logic [9:0]  search_left;
   logic [3:0]  search_slot, search_done_slot;
-  logic        cand_valid, cand_first, cand_parity;
-  logic [15:0] sad;
+  logic        cand_valid, cand_first, cand_parity, cand_parity_next;
+  logic [33:0] weighted;
+  logic [47:0] total;
   logic        param_en, param_parity;
   logic [13:0] param_base_x, param_base_y;
   logic        result_valid, result_parity;
@@ -216,26 +217,30 @@ module seaward_me #(
     .cand_valid       (cand_valid),
     .cand_first       (cand_first),
     .cand_parity      (cand_parity),
-    .sad              (sad)
+    .cand_parity_next (cand_parity_next),
+    .weighted         (weighted),
+    .total            (total)
   );
 
   me_cost u_cost (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .lambda        (lambda),
-    .cost_table    (cost_table),
-    .param_en      (param_en),
-    .param_parity  (param_parity),
-    .param_base_x  (param_base_x),
-    .param_base_y  (param_base_y),
-    .cand_valid    (cand_valid),
-    .cand_first    (cand_first),
-    .cand_parity   (cand_parity),
-    .sad           (sad),
-    .result_valid  (result_valid),
-    .result_parity (result_parity),
-    .result_cost   (result_cost),
-    .result_pos    (result_pos)
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .lambda           (lambda),
+    .cost_table       (cost_table),
+    .param_en         (param_en),
+    .param_parity     (param_parity),
+    .param_base_x     (param_base_x),
+    .param_base_y     (param_base_y),
+    .cand_valid       (cand_valid),
+    .cand_first       (cand_first),
+    .cand_parity      (cand_parity),
+    .cand_parity_next (cand_parity_next),
+    .weighted         (weighted),
+    .total            (total),
+    .result_valid     (result_valid),
+    .result_parity    (result_parity),
+    .result_cost      (result_cost),
+    .result_pos       (result_pos)
   );
 
   // SEEDS
@@ -246,10 +251,11 @@ module seaward_me #(
   logic [2:0]  row_ref;
   logic        look_ctx;
   logic [2:0]  look_ref;
-  logic [13:0] look_diff_x, look_diff_y;
+  logic [11:0] look_centre_x, look_centre_y;
+  logic [12:0] look_pf_x, look_pf_y;
   logic        seed_valid, seed_ctx;
   logic [2:0]  seed_ref;
-  logic [15:0] seed_cost;
+  logic [15:0] seed_cost, rank_cost;
 
   me_seed u_seed (
     .clk           (core_clk),
@@ -272,12 +278,38 @@ module seaward_me #(
     .row_ref       (row_ref),
     .look_ctx      (look_ctx),
     .look_ref      (look_ref),
-    .look_diff_x   (look_diff_x),
-    .look_diff_y   (look_diff_y),
+    .look_centre_x (look_centre_x),
+    .look_centre_y (look_centre_y),
+    .look_pf_x     (look_pf_x),
+    .look_pf_y     (look_pf_y),
     .seed_valid    (seed_valid),
     .seed_ctx      (seed_ctx),
     .seed_ref      (seed_ref),
-    .seed_cost     (seed_cost)
+    .seed_cost     (seed_cost),
+    .rank_cost     (rank_cost)
+  );
+
+  // PROJECTION
+  logic        proj_valid, proj_out_valid, proj_out_first;
+  logic [15:0] proj_mv_x, proj_mv_y;
+  logic [3:0]  proj_tag, proj_out_tag;
+  logic [2:0]  proj_out_ref;
+  logic [11:0] proj_centre_x, proj_centre_y;
+
+  me_projection u_projection (
+    .clk       (core_clk),
+    .reset     (core_reset),
+    .in_valid  (proj_valid),
+    .mv0_x     (proj_mv_x),
+    .mv0_y     (proj_mv_y),
+    .distance  (distance),
+    .in_tag    (proj_tag),
+    .out_valid (proj_out_valid),
+    .out_first (proj_out_first),
+    .out_ref   (proj_out_ref),
+    .out_tag   (proj_out_tag),
+    .centre_x  (proj_centre_x),
+    .centre_y  (proj_centre_y)
   );
 
   // FETCH
@@ -285,7 +317,9 @@ module seaward_me #(
   logic [1:0]   r0_launch_entry;
   logic [3:0]   r0_full;
   logic [15:0]  r0_slot;
-  logic [1:0]   ctx_busy, ctx_alloc, ctx_proj_valid, ctx_r0_running, ctx_unranked;
+  logic [1:0]   ctx_busy, ctx_alloc, ctx_r0_running, ctx_unranked;
+  logic [11:0]  ctx_centre_valid;
+  logic [1:0]   ctx_first_now;
   logic         ctx_older;
   logic [3:0]   ctx_entry;
   logic [143:0] ctx_centre_x, ctx_centre_y;
@@ -321,7 +355,10 @@ module seaward_me #(
     .ctx_alloc        (ctx_alloc),
     .ctx_older        (ctx_older),
     .ctx_entry        (ctx_entry),
-    .ctx_proj_valid   (ctx_proj_valid),
+    .ctx_centre_valid (ctx_centre_valid),
+    .ctx_first_now    (ctx_first_now),
+    .first_centre_x   (proj_centre_x),
+    .first_centre_y   (proj_centre_y),
     .ctx_r0_running   (ctx_r0_running),
     .search_left      (search_left),
     .ctx_unranked     (ctx_unranked),
@@ -335,29 +372,6 @@ module seaward_me #(
     .copy_start       (copy_start),
     .copy_entry       (copy_entry),
     .copy_ready       (copy_ready)
-  );
-
-  // PROJECTION
-  logic        proj_valid, proj_out_valid;
-  logic [15:0] proj_mv_x, proj_mv_y;
-  logic [3:0]  proj_tag, proj_out_tag;
-  logic [71:0] proj_centre_x, proj_centre_y;
-  logic [95:0] proj_vec_x, proj_vec_y;
-
-  me_projection u_projection (
-    .clk       (core_clk),
-    .reset     (core_reset),
-    .in_valid  (proj_valid),
-    .mv0_x     (proj_mv_x),
-    .mv0_y     (proj_mv_y),
-    .distance  (distance),
-    .in_tag    (proj_tag),
-    .out_valid (proj_out_valid),
-    .out_tag   (proj_out_tag),
-    .centre_x  (proj_centre_x),
-    .centre_y  (proj_centre_y),
-    .mv_x      (proj_vec_x),
-    .mv_y      (proj_vec_y)
   );
 
   // SCHEDULER
@@ -389,7 +403,8 @@ module seaward_me #(
     .ctx_alloc        (ctx_alloc),
     .ctx_older        (ctx_older),
     .ctx_entry        (ctx_entry),
-    .ctx_proj_valid   (ctx_proj_valid),
+    .ctx_centre_valid (ctx_centre_valid),
+    .ctx_first_now    (ctx_first_now),
     .ctx_r0_running   (ctx_r0_running),
     .ctx_unranked     (ctx_unranked),
     .ctx_centre_x     (ctx_centre_x),
@@ -416,6 +431,8 @@ module seaward_me #(
     .proj_mv_y        (proj_mv_y),
     .proj_tag         (proj_tag),
     .proj_out_valid   (proj_out_valid),
+    .proj_out_first   (proj_out_first),
+    .proj_out_ref     (proj_out_ref),
     .proj_out_tag     (proj_out_tag),
     .proj_centre_x    (proj_centre_x),
     .proj_centre_y    (proj_centre_y),
@@ -423,10 +440,13 @@ module seaward_me #(
     .seed_ctx         (seed_ctx),
     .seed_ref         (seed_ref),
     .seed_cost        (seed_cost),
+    .rank_cost        (rank_cost),
     .look_ctx         (look_ctx),
     .look_ref         (look_ref),
-    .look_diff_x      (look_diff_x),
-    .look_diff_y      (look_diff_y),
+    .look_centre_x    (look_centre_x),
+    .look_centre_y    (look_centre_y),
+    .look_pf_x        (look_pf_x),
+    .look_pf_y        (look_pf_y),
     .beat_en          (beat_en),
     .beat_entry       (beat_entry),
     .beat_index       (beat_index),
