@@ -69,7 +69,8 @@
       "+test=stress",
       "+test=apb",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=schedule"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,8 +47,14 @@ backpressure   32                      every cycle                  stretches, u
 slowcache      60 to 100               80% rows, 50% ready          always 1               every cycle
 stress         4 to 160                bursts                       bursts                 bursts
 core_reset     32                      rows every cycle, 70% ready  50% of cycles          every cycle
+schedule       32, then 56 to 70       every cycle, with pauses     always 1               every cycle
 others         32                      every cycle                  always 1               every cycle
 ============== ======================= ============================ ====================== ==================
+
+In two resets of the core_reset run ``wreq_ready`` is held at 0 from START
+until the reset, so that a window request waits when the pin falls. In the
+schedule run the rows of every reference-6 window can pause after row 23
+(see Runs).
 
 Inputs whose valid is 0 carry random data in the backpressure, slowcache and
 stress runs.
@@ -75,6 +81,15 @@ begin from random state.
   rises, and 1 from five cycles after it rises.
 - ``blk_ready``, ``wreq_valid`` and ``res_valid`` are 0 from three core cycles
   after ``core_rst_n`` falls until it rises, and stay 0 until the next START.
+- Counted in edges of the domain's own clock, the handshake outputs
+  (``apb_pready`` on the APB side) are 0 when sampled before the third rising
+  edge after the pin falls and before every later edge up to the fourth
+  after it rises. No transfer can therefore take place from the third edge
+  on. The pin falls at a random phase of its clock, and the rule holds for
+  the one-cycle pulse too.
+- With ``test_mode`` at 1, ``apb_pready`` equals ``apb_rst_n`` at every
+  sample, and ``blk_ready``, ``wreq_valid`` and ``res_valid`` are 0 at every
+  sample while ``core_rst_n`` is low, the first one included.
 - The first APB access after the power-up reset is a write of LAMBDA in the
   first cycle after ``apb_rst_n`` rises, and it reads back.
 
@@ -103,12 +118,47 @@ apb           short                    register map, read back, W1C, unmapped   
                                        CORE_RESET, configuration written during a
                                        frame, CTRL with other bits set
 core_reset    short                    engine reset in mid-traffic, right after the     reset of one domain alone, handshake
-                                       frame's last beat, and as a one-cycle pulse;     outputs gated by reset
-                                       ABORT, CORE_RESET and BUSY; frame run again
-apb_reset     short                    APB reset alone in mid-frame: results, BUSY      reset of one domain alone
-                                       until the end, START refused, reset values,
-                                       no false start; APB reset while idle
+                                       frame's last beat, as a one-cycle pulse, while   outputs gated by reset, reset bypass in
+                                       a block beat and a request are offered, and the  test_mode
+                                       same in test_mode; ABORT, CORE_RESET and BUSY;
+                                       frame run again
+apb_reset     short                    APB reset alone in mid-frame: results, BUSY      reset of one domain alone, reset bypass
+                                       until the end, START refused, reset values,      in test_mode
+                                       no false start; APB reset while idle and in
+                                       test_mode
+schedule      drops, projection        40 blocks without a survivor back to back at     throughput, seed rows ahead of a
+                                       most 256 cycles per searched reference; rows     complete window, decisions of two
+                                       24 to 31 of reference-6 windows held back 200    blocks in one cycle
+                                       to 400 cycles; drops blocks 0 to 3 at every
+                                       latency from 56 to 70 cycles
 ============= ======================== ================================================ =========================================
+
+The schedule run builds its first and last frames from blocks of a case. A
+block's beats depend on its own descriptor and pixels alone, so blocks can be
+repeated and reordered, each with the beats of the case. The last flag is
+moved to the frame's last block.
+
+Each part of the schedule run aims at a point where the order of searches
+could change a result or cost time:
+
+- With no survivors the array runs one reference-0 search after another, and
+  the fetch must bring in seven windows a block, the six projected ones
+  included, in 256 cycles. The frame meets the conditions of the throughput
+  rule, and no block has a survivor search for the known stall of the four
+  block entries to wait on, so the bound of 256 cycles per searched
+  reference applies. It is measured as in the workload run, with no
+  ``FIGURE`` lines.
+- The seed unit takes rows 8 to 23 of a projected window, so rank 1 can be
+  known while rows 24 to 30 of the sixth window are still to come. Holding
+  those rows back for 200 to 400 cycles leaves the array idle with a decided
+  rank 1 whose window is incomplete. In the projection case, block 0 ranks
+  reference 6 first.
+- With a 32-cycle cache, rank 1 of a block is known 250 cycles after the
+  last candidate of its reference-0 search, which is 218 cycles plus the
+  latency. The search that runs while its windows are fetched leaves its
+  result in cycle 277 of the same count. Latencies of 56 to 70 cycles put the
+  rank-1 decision on that result and on the decisions that the other block
+  takes just after it.
 
 Throughput
 ----------
@@ -130,6 +180,13 @@ take.
 Resets
 ------
 
+We count edges from the last edge before a pin falls, so the first edge after
+the fall is edge 1. The synchronizer clears its first two flip-flops at once,
+and the flip-flop that gates the handshake outputs follows at edge 2. The
+outputs are therefore 0 at edge 3 at the latest, which is where the check
+starts. The check ends at the fourth edge after the rise, because the
+outputs may come back after it.
+
 In the core_reset run the engine reset falls at a random point between
 clock edges, after a random number of result beats. We hold it until STATUS
 shows ABORT and CORE_RESET with BUSY clear, and for 20 to 200 cycles more,
@@ -143,6 +200,14 @@ beat is offered, must still set ABORT. Because ``res_ready`` and
 ``wreq_ready`` are random in this run, a reset can land while a beat or a
 request waits to be taken.
 
+Two more resets fall while ``blk_ready`` and ``wreq_valid`` are both 1, with
+``wreq_ready`` held at 0 so that the request is still waiting. The first is
+in normal mode, and the edge rule above must hold. The second sets
+``test_mode`` first, and the three outputs must be 0 in the cycle the pin
+falls. ``test_mode`` returns to 0 once CORE_RESET reads 0 again. It changes
+only while the pin is high, when the synchronizer and the bypass agree. The
+frame is run again after each.
+
 In the apb_reset run the APB reset falls in mid-frame while STATUS is read
 back to back, so it usually cuts a transfer. The read after it starts in the
 first APB cycle after ``apb_rst_n`` rises and must show BUSY. START must then
@@ -150,7 +215,9 @@ be refused and every configuration register must read its reset value. The
 engine must keep the configuration it captured, so a false start on the
 reset would show in the results and in ``blk_ready`` after the last block. The
 frame must end with DONE, and a second frame runs normally. An APB reset while
-idle must not start a frame.
+idle must not start a frame. A last APB pulse of one to three cycles is given
+in ``test_mode``, where ``apb_pready`` must follow the pin in both directions
+before the next edge.
 
 Running
 -------
@@ -174,8 +241,8 @@ the macro and cell models and the bench, in that order, and must be updated
 when an RTL file is added. A simulator other than Verilator is described by
 ``tools/bench_NAME.sh``, which defines ``sim_build`` and ``sim_run``.
 
-All eleven runs take about 5 s of CPU time together in Verilator, and the
-build about 40 s.
+All twelve runs take about 9 s of CPU time together in Verilator (the
+schedule run about 2 s), and the build about 40 s.
 
 What is not checked
 -------------------
@@ -184,4 +251,13 @@ What is not checked
   from the ports, so the rule that the event wins is not exercised.
 - The window requests are checked for count and reference index, not for
   position. A wrong position shows up as wrong results.
-- Scan ports are held at 0.
+- Scan ports are held at 0, and ``test_mode`` is 1 only around the two
+  resets given in that mode.
+- The window slot that a request fills and the moment at which a
+  reference-0 window is requested are not visible at the ports, other than
+  as the order of requests, which is free, and as throughput. A placement or
+  request rule that only changes that order is caught only when it costs
+  cycles in the no-survivor frame of the schedule run or changes a result.
+- Logic that the design holds twice, such as a second busy level beside the
+  frame state, or a window clock enable that only saves power, cannot be
+  judged from the ports.

@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload backpressure slowcache ties projection drops interleave stress apb core_reset apb_reset)
+  runs=(workload backpressure slowcache ties projection drops interleave stress apb core_reset apb_reset schedule)
 fi
 
 out=build/bench/$sim

@@ -24,6 +24,7 @@ module seaward_me_tb;
   localparam int  RESULT_TIMEOUT = 40000;    // core cycles without a result beat
   localparam int  RUN_TIMEOUT    = 3000000;  // core cycles in one run
   localparam int  POLL_LIMIT     = 400;
+  localparam int  SEED_LAST_ROW  = 23;       // last window row that a seed uses
   localparam int  ERRORS_SHOWN   = 25;
   localparam int  ERRORS_FATAL   = 200;
 
@@ -80,6 +81,10 @@ module seaward_me_tb;
   int       stretch [4] = '{0, 0, 0, 0};
   int       latency_min = 32;
   int       latency_max = 32;
+  int       pause_ref = -1;       // reference whose windows pause after their last seed row
+  int       pause_min = 0;
+  int       pause_max = 0;
+  bit       wreq_hold = 0;        // wreq_ready held at 0
   bit       scramble_idle = 0;  // random data on inputs whose valid is 0
 
   // CASE DATA
@@ -112,6 +117,9 @@ module seaward_me_tb;
   longint      core_edges = 0;
   bit          core_judged = 0;
   realtime     core_fall = 0;
+  longint      core_fall_edge = 0;   // last edge before the pin fell
+  longint      core_rise_edge = 0;
+  int          core_falls = 0;
   realtime     hold_checks_after = 0;
   bit          blk_closed = 1;
   bit          out_closed = 1;
@@ -133,6 +141,9 @@ module seaward_me_tb;
   bit      apb_judged = 0;
   realtime apb_fall = 0;
   realtime apb_rise = 0;
+  longint  apb_edges = 0;
+  longint  apb_fall_edge = 0;
+  longint  apb_rise_edge = 0;
   int      apb_resets = 0;
   bit      apb_first_after_reset = 0;
   int      results_at_read = 0;
@@ -286,6 +297,9 @@ module seaward_me_tb;
     realtime edge_time = $realtime + core_skew;
     longint  edge_number = core_edges + 1;
     bit      in_reset = !core_rst_n && edge_time > core_fall + 3 * core_period;
+    longint  after_fall = edge_number - core_fall_edge;
+    longint  after_rise = edge_number - core_rise_edge;
+    bit      held_reset = core_falls > 0 && !test_mode && after_fall >= 3 && (!core_rst_n || after_rise <= 4);
     bit      blk_x;
     bit      wreq_x;
     bit      res_x;
@@ -301,6 +315,13 @@ module seaward_me_tb;
     if (in_reset && (blk_ready || wreq_valid || res_valid))
       fail($sformatf("core_rst_n low since %t: blk_ready %b wreq_valid %b res_valid %b",
                      core_fall, blk_ready, wreq_valid, res_valid));
+    if (held_reset && (blk_ready !== 1'b0 || wreq_valid !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("blk_ready %b wreq_valid %b res_valid %b at edge %0d after core_rst_n fell%s",
+                     blk_ready, wreq_valid, res_valid, after_fall,
+                     core_rst_n ? $sformatf(" and %0d after it rose", after_rise) : ""));
+    if (test_mode && !core_rst_n && (blk_ready !== 1'b0 || wreq_valid !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("core_rst_n low in test_mode: blk_ready %b wreq_valid %b res_valid %b",
+                     blk_ready, wreq_valid, res_valid));
     if (blk_closed && edge_time > blk_closed_after && blk_ready !== 1'b0)
       fail($sformatf("blk_ready is %b outside a frame (blk_valid %b)", blk_ready, blk_valid));
     if (out_closed && edge_time > out_closed_after && (wreq_valid !== 1'b0 || res_valid !== 1'b0))
@@ -390,6 +411,8 @@ module seaward_me_tb;
       wdat_valid = 1;
       wdat_data  = window_row(cache_addr[0], cache_row);
       cache_row++;
+      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref)
+        cache_due[0] = core_edges + 1 + longint'($urandom_range(pause_max, pause_min));
       if (cache_row == 32) begin
         cache_row = 0;
         void'(cache_addr.pop_front());
@@ -404,7 +427,7 @@ module seaward_me_tb;
   // Called just after each rising edge of core_clk.
   function automatic void core_drive();
     res_ready  = pace(RES);
-    wreq_ready = pace(WREQ);
+    wreq_ready = pace(WREQ) && !wreq_hold;
     drive_blocks();
     drive_rows();
   endfunction
@@ -447,6 +470,22 @@ module seaward_me_tb;
     while (res_next < count) @(posedge core_clk);
   endtask
 
+  task automatic wait_blocks(int beats);
+    while (blk_next < beats) @(posedge core_clk);
+  endtask
+
+  // Stops at a random phase of a cycle in which a block beat and a window request are offered.
+  task automatic wait_offered();
+    int cycles = 0;
+    do begin
+      core_random_phase();
+      if (++cycles > 2000) begin
+        fail("no cycle with blk_ready and wreq_valid both 1");
+        return;
+      end
+    end while (blk_ready !== 1'b1 || wreq_valid !== 1'b1);
+  endtask
+
   // ENGINE RESET
   function automatic void close_ports(realtime after);
     if (!blk_closed) begin
@@ -464,6 +503,8 @@ module seaward_me_tb;
     $display("[%t] core_rst_n falls, %0d of %0d result beats taken", $realtime, res_next, res_total);
     core_rst_n = 0;
     core_fall = $realtime;
+    core_fall_edge = core_edges;
+    core_falls++;
     hold_checks_after = core_fall + 4 * core_period;
     close_ports(core_fall + 3 * core_period);
     prepare_frame();
@@ -472,16 +513,25 @@ module seaward_me_tb;
   task automatic core_reset_rise();
     $display("[%t] core_rst_n rises", $realtime);
     core_rst_n = 1;
+    core_rise_edge = core_edges;
   endtask
 
   // APB CLOCK AND MASTER
   function automatic void apb_sample();
     realtime edge_time = $realtime + APB_SKEW;
     bit      in_reset = !apb_rst_n && edge_time > apb_fall + 3 * APB_PERIOD;
+    longint  after_fall = apb_edges + 1 - apb_fall_edge;
+    longint  after_rise = apb_edges + 1 - apb_rise_edge;
+    bit      held_reset = apb_resets > 0 && !test_mode && after_fall >= 3 && (!apb_rst_n || after_rise <= 4);
     if (in_reset) apb_judged = 1;
     if (!apb_judged) return;
     if (in_reset && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b with apb_rst_n low since %t", apb_pready, apb_fall));
+    if (held_reset && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b at edge %0d after apb_rst_n fell%s", apb_pready, after_fall,
+                     apb_rst_n ? $sformatf(" and %0d after it rose", after_rise) : ""));
+    if (test_mode && apb_pready !== apb_rst_n)
+      fail($sformatf("apb_pready is %b with apb_rst_n %b in test_mode", apb_pready, apb_rst_n));
     if (apb_rst_n && edge_time > apb_rise + 5 * APB_PERIOD && apb_pready !== 1'b1)
       fail($sformatf("apb_pready is %b outside APB reset", apb_pready));
   endfunction
@@ -490,6 +540,7 @@ module seaward_me_tb;
     #(apb_phase);
     forever begin
       apb_clk = 1;
+      apb_edges++;
       #(APB_SKEW);
       ->apb_drive_event;
       #(APB_PERIOD / 2 - APB_SKEW);
@@ -611,10 +662,12 @@ module seaward_me_tb;
     $display("[%t] apb_rst_n falls for %0d cycles, %0d of %0d result beats taken", $realtime, cycles, res_next, res_total);
     apb_rst_n = 0;
     apb_fall = $realtime;
+    apb_fall_edge = apb_edges;
     apb_resets++;
     #(APB_PERIOD * cycles);
     apb_rst_n = 1;
     apb_rise = $realtime;
+    apb_rise_edge = apb_edges;
   endtask
 
   // REGISTER TABLE
@@ -689,16 +742,46 @@ module seaward_me_tb;
       fail($sformatf("case %s: %0d window requests for %0d blocks, expected 7 a block", case_name, requests, block_count));
   endtask
 
-  task automatic run_case(string name);
-    load_case(name);
+  task automatic run_frame();
     configure();
     prepare_frame();
     start_frame(1);
     finish_frame();
   endtask
 
+  task automatic run_case(string name);
+    load_case(name);
+    run_frame();
+  endtask
+
+  // SYNTHETIC FRAMES
+  // A block's beats depend on its own descriptor and pixels alone, so blocks of the loaded
+  // case can be streamed in any order and repeated, each with its own expected beats.
+  task automatic compose_frame(int picks [$]);
+    logic [127:0] case_blocks [17 * MAX_BLOCKS];
+    logic [63:0]  case_beats  [7 * MAX_BLOCKS];
+    if (picks.size() < 1 || picks.size() > MAX_BLOCKS)
+      fatal($sformatf("a frame of %0d blocks", picks.size()));
+    case_blocks = blk_words;
+    case_beats  = res_words;
+    foreach (picks[i]) begin
+      if (picks[i] < 0 || picks[i] >= block_count)
+        fatal($sformatf("case %s has no block %0d", case_name, picks[i]));
+      for (int r = 0; r < 17; r++) blk_words[17 * i + r] = case_blocks[17 * picks[i] + r];
+      blk_words[17 * i][64] = i == picks.size() - 1;
+      for (int t = 0; t < 7; t++) res_words[7 * i + t] = case_beats[7 * picks[i] + t];
+    end
+    block_count = picks.size();
+  endtask
+
+  function automatic bit no_survivor(int block);
+    for (int t = 1; t < 7; t++)
+      if (res_words[7 * block + t][51]) return 0;
+    return 1;
+  endfunction
+
   // The steady part leaves out the first and last four blocks.
-  task automatic report_throughput();
+  task automatic report_throughput(bit figures = 1);
     int     first;
     int     last;
     int     references;
@@ -715,10 +798,12 @@ module seaward_me_tb;
     cycles = first_beat_edge[last] - first_beat_edge[first];
     per_reference = real'(cycles) / references;
     $display("[%t] steady part: blocks %0d to %0d, %0d cycles, %0d searches", $realtime, first, last - 1, cycles, references);
-    $display("FIGURE cycles_per_ref %0.1f", per_reference);
-    $display("FIGURE array_rows 16");
+    if (figures) begin
+      $display("FIGURE cycles_per_ref %0.1f", per_reference);
+      $display("FIGURE array_rows 16");
+    end
     if (per_reference > 256.0)
-      fail($sformatf("%0.1f cycles per searched reference, above 256 at 16 array rows", per_reference));
+      fail($sformatf("case %s: %0.1f cycles per searched reference, above 256 at 16 array rows", case_name, per_reference));
   endtask
 
   // START OF A RUN
@@ -731,6 +816,7 @@ module seaward_me_tb;
     apb_random_phase();
     apb_rst_n = 1;
     apb_rise = $realtime;
+    apb_rise_edge = apb_edges;
 
     // first access, in the first cycle after the APB reset
     apb_write(LAMBDA, 32'hC3);
@@ -873,6 +959,41 @@ module seaward_me_tb;
     poll_status(CORE_RESET, 0, "one-cycle engine reset ends", status);
     start_frame(1);
     finish_frame();
+
+    // reset while blk_ready is 1 and a window request waits, then the frame again
+    prepare_frame();
+    wreq_hold = 1;
+    start_frame(1);
+    wait_blocks($urandom_range(40, 2));
+    wait_offered();
+    core_reset_fall();
+    poll_status(BUSY | ABORT | CORE_RESET, ABORT | CORE_RESET, "engine reset with a request waiting", status);
+    wreq_hold = 0;
+    core_cycles($urandom_range(100, 20));
+    core_random_phase();
+    core_reset_rise();
+    poll_status(CORE_RESET, 0, "engine reset ends", status);
+    start_frame(1);
+    finish_frame();
+
+    // The same in test_mode, where the handshake outputs follow the pin at once. The mode
+    // changes only while the pin is high, when both reset paths agree.
+    prepare_frame();
+    wreq_hold = 1;
+    start_frame(1);
+    wait_blocks($urandom_range(40, 2));
+    wait_offered();
+    test_mode = 1;
+    core_reset_fall();
+    poll_status(BUSY | ABORT | CORE_RESET, ABORT | CORE_RESET, "engine reset in test_mode", status);
+    wreq_hold = 0;
+    core_cycles($urandom_range(100, 20));
+    core_random_phase();
+    core_reset_rise();
+    poll_status(CORE_RESET, 0, "engine reset in test_mode ends", status);
+    test_mode = 0;
+    start_frame(1);
+    finish_frame();
   endtask
 
   task automatic run_apb_reset();
@@ -920,7 +1041,49 @@ module seaward_me_tb;
     prepare_frame();
     apb_reset_pulse($urandom_range(3, 1));
     expect_read(STATUS, 0, "STATUS after an APB reset while idle");
+
+    // in test_mode apb_pready follows apb_rst_n at once
+    test_mode = 1;
+    apb_reset_pulse($urandom_range(3, 1));
+    apb_idle(6);
+    test_mode = 0;
+    expect_read(STATUS, 0, "STATUS after an APB reset in test_mode");
     apb_idle(40);
+  endtask
+
+  task automatic run_schedule();
+    int picks [$];
+    int quiet [$];
+
+    // blocks without a survivor, back to back
+    load_case("drops");
+    for (int b = 0; b < block_count; b++)
+      if (no_survivor(b)) quiet.push_back(b);
+    if (quiet.size() == 0) fatal("case drops has no block without a survivor");
+    for (int i = 0; i < 40; i++) picks.push_back(quiet[i % quiet.size()]);
+    compose_frame(picks);
+    run_frame();
+    report_throughput(0);
+
+    // Rank 1 can be known from the seed rows 8 to 23 of the sixth projected window, while
+    // the rest of that window is still to come. Holding those rows back must only cost time.
+    pause_ref = 6;
+    pause_min = 200;
+    pause_max = 400;
+    run_case("projection");
+    pause_ref = -1;
+
+    // At 56 to 70 cycles of latency a block's rank 1 becomes known in the cycles around the
+    // result of the search that ran while its windows were fetched, where the decisions of
+    // the two blocks in flight meet.
+    load_case("drops");
+    picks = '{0, 1, 2, 3};
+    compose_frame(picks);
+    for (int latency = 56; latency <= 70; latency++) begin
+      latency_min = latency;
+      latency_max = latency;
+      run_frame();
+    end
   endtask
 
   // MAIN
@@ -989,6 +1152,7 @@ module seaward_me_tb;
         run_core_reset();
       end
       "apb_reset": run_apb_reset();
+      "schedule": run_schedule();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
     finish_run();

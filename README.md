@@ -31,7 +31,7 @@ otherwise; the run records in `runs/` give the reports behind them.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the
-reference model and its cases, the testbench (11 runs, all passing on the
+reference model and its cases, the testbench (12 runs, all passing on the
 RTL), the full-size RTL, the constraints for both modes, synthesis,
 equivalence of the synthesized netlist with the RTL, the floorplan, power
 grid, scan insertion and placement, and the early sign-off of the placed
