@@ -50,6 +50,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level down.
 EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_STAMP := $(EQCHECK_DIR)/passed
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
 # Layout may size cells into RVT, so the check reads all three flavours.
