@@ -35,7 +35,7 @@ all: synth
 
 synth: $(SYNTH_NETLIST)
 
-equivalence: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIVALENCE_STAMP)
 
 bench:
 	bash tb/run_bench.sh
@@ -65,3 +65,5 @@ ci:
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_SDC := constraints/core.sdc
 include flow/layout.mk
+include flow/views.mk
+include scripts/checks.mk

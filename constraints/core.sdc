@@ -28,7 +28,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views set skip_driving_cell, because write_timing_model would add the driver's delay to every arc.
+if {![info exists skip_driving_cell]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
@@ -113,8 +116,8 @@ if {[info exists shift_period]} {
 }
 
 # RESETS
-# In shift the tester drives the resets like any other input. Otherwise they
-# are asynchronous, with no input delay.
+# In shift the resets keep the budget of every port, and shift.sdc holds
+# them inactive. Otherwise they are asynchronous, with no input delay.
 if {[info exists shift_period]} {
     set inputs [get_ports core_rst_n]
     set_input_delay {*}$core_outside -max $core_test_budget $inputs

@@ -129,13 +129,33 @@ set macro_height [um [$window_master getHeight]]
 set east_x [snap_down [expr {$core_x1 - $macro_width}] $site_width $core_x0]
 set west_x [snap_down [expr {$east_x - $channel_width - $macro_width}] $site_width $core_x0]
 set top_y [snap_down [expr {$core_y1 - $macro_height}] $macro_y_grid]
-set column_bottom [expr {$top_y - ($macros_per_column - 1) * $macro_height}]
+set macro_step [expr {$macro_height + $macro_gap}]
+set column_bottom [expr {$top_y - ($macros_per_column - 1) * $macro_step}]
 
 for {set row 0} {$row < $macros_per_column} {incr row} {
-  set y [expr {$top_y - $row * $macro_height}]
+  set y [snap_down [expr {$top_y - $row * $macro_step}] $macro_y_grid]
   place_macro -macro_name [lindex $window_insts $row] -location [list $west_x $y] -orientation MY -exact
   place_macro -macro_name [lindex $window_insts [expr {$row + $macros_per_column}]] \
     -location [list $east_x $y] -orientation R0 -exact
+}
+
+# GAPS BETWEEN WINDOW MACROS
+# The router took the narrow gaps as horizontal channels on the layers that
+# the macros block and overflowed there. They are closed to signals, except
+# a margin at each end for the pins at the macro corners.
+set tech [$db getTech]
+for {set row 1} {$row < $macros_per_column} {incr row} {
+  set upper_bottom [snap_down [expr {$top_y - ($row - 1) * $macro_step}] $macro_y_grid]
+  set lower_top [expr {[snap_down [expr {$top_y - $row * $macro_step}] $macro_y_grid] + $macro_height}]
+  foreach x [list $west_x $east_x] {
+    foreach layer_name $gap_blocked_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {round(($x + $gap_pin_margin) * [$block getDbUnitsPerMicron])}] \
+        [expr {round($lower_top * [$block getDbUnitsPerMicron])}] \
+        [expr {round(($x + $macro_width - $gap_pin_margin) * [$block getDbUnitsPerMicron])}] \
+        [expr {round($upper_bottom * [$block getDbUnitsPerMicron])}]
+    }
+  }
 }
 
 # BLOCK BUFFER MACROS
@@ -152,7 +172,7 @@ set block_x [expr {$west_x - $block_width}]
 set block_y [snap_down [expr {$pair_top - $block_height}] $macro_y_grid]
 place_macro -macro_name [lindex $block_insts 0] -location [list $block_x $block_y] -orientation R0 -exact
 place_macro -macro_name [lindex $block_insts 1] \
-  -location [list $block_x [snap_down [expr {$block_y - $block_height}] $macro_y_grid]] -orientation R0 -exact
+  -location [list $block_x [snap_down [expr {$block_y - $block_height - $macro_gap}] $macro_y_grid]] -orientation R0 -exact
 
 set west_strip [expr {$block_x - $keepout - $core_x0}]
 set south_strip [expr {$column_bottom - $keepout - $core_y0}]

@@ -9,11 +9,19 @@ layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 check_script = $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 constraint_files = $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan place check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts route finish eco check-floorplan check-floorplan-selftest
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
 place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png
+
+cts: $(LAYOUT_DIR)/cts.odb
+
+route: $(LAYOUT_DIR)/route.odb
+
+finish: $(LAYOUT_DIR)/final.odb
+
+eco: $(LAYOUT_DIR)/eco.odb
 
 # STAGES
 # Each stage reads the database of the stage before it and writes its own
@@ -34,6 +42,47 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(constraint_files) flow/se
 	@$(layout_env) $(PNR) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 \
 	  || { tail -n 40 $(LAYOUT_DIR)/place.log; exit 1; }
 	@cat $(LAYOUT_DIR)/place.rpt
+
+# From the clock tree on, a stage may have a hook in tools/hooks, and make
+# prints its report up to the first blank line.
+stage_hooks = $(wildcard tools/hooks/$(1).tcl)
+define run_stage
+	@test -n "$(PNR)" || { echo "layout: PNR is not set (tools/tools.mk)"; exit 1; }
+	@echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
+	@$(layout_env) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(constraint_files) flow/settings.tcl flow/cts.tcl \
+    $(call stage_hooks,cts)
+	$(call run_stage,cts)
+	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/cts.rpt
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(constraint_files) flow/settings.tcl flow/route.tcl \
+    $(call stage_hooks,route)
+	$(call run_stage,route)
+	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/route.rpt
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb $(constraint_files) flow/settings.tcl flow/finish.tcl \
+    flow/gds.py $(call stage_hooks,finish)
+	$(call run_stage,finish)
+	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/finish.rpt
+
+# An ECO that changes the design finishes it again, so that final.* hold
+# the repaired layout. eco.odb is touched last to stay newer than them.
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(constraint_files) flow/settings.tcl flow/eco.tcl \
+    flow/finish.tcl flow/gds.py $(call stage_hooks,eco)
+	$(call run_stage,eco)
+	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/eco.rpt
+	@if grep -q '^eco changes: 0 nets' $(LAYOUT_DIR)/eco.rpt; then \
+	  echo "layout: the ECO changed nothing, final.* stay"; \
+	else \
+	  echo "layout: finish again from eco.odb, log in $(LAYOUT_DIR)/finish.log"; \
+	  $(layout_env) FINISH_INPUT=$(LAYOUT_DIR)/eco.odb $(PNR) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 \
+	    || { tail -n 40 $(LAYOUT_DIR)/finish.log; exit 1; }; \
+	  sed -n '1,/^$$/p' $(LAYOUT_DIR)/finish.rpt; \
+	fi
+	@touch $@
 
 # PICTURES
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/image.tcl

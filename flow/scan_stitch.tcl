@@ -174,7 +174,13 @@ if {$enable_net eq "NULL"} {
   set enable_net [odb::dbNet_create $block scan_en]
   $scan_enable connect $enable_net
 }
-set buffer_master [$db findMaster $scan_out_buffer]
+# Each chain leaves through an AND with test_mode, so that scan_out is 0 in
+# functional mode instead of showing a register that has no reset.
+set gate_master [$db findMaster $scan_out_gate]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "test_mode drives nothing, so the scan outputs cannot be gated"
+}
 set tie_nets [dict create]
 set report [open $layout_dir/scan_chains.rpt w]
 set index 0
@@ -215,10 +221,11 @@ foreach chain $chains {
     $scan_out disconnect
     dict set tie_nets [$old_net getName] 1
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   set out_net [odb::dbNet_create $block "scan_out_net_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $out_net
   $scan_out connect $out_net
   puts [format "scan chain %2d: %-8s %5d flops, last %s" $index $clock [llength $order] [[lindex $order end] getName]]
   incr index

@@ -401,7 +401,7 @@ proc reaches_port {net port} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|AND2)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next_front [$output getNet]

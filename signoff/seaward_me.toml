@@ -37,3 +37,26 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 what = "constant_output"
 names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "no register has fields above bit 15, so these read bits are 0 by the register map"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass their synchronizers, so that the tester drives them like any input"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously into its own two-flop synchronizer and is released synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.start_toggle", "u_config.done_toggle", "u_regs.apb_reset_level", "u_config.core_reset_level", "u_regs.core_reset_ack", "u_config.apb_reset_ack", "u_config.core_busy"]
+reason = "the frame start and done toggles and the reset and busy levels each pass two flip-flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_lambda", "u_regs.cfg_margin", "u_regs.cfg_dist", "u_regs.cfg_table"]
+reason = "the configuration holds still from its write until the synchronized start pulse captures it"
