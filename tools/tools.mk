@@ -91,3 +91,8 @@ PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 .PHONY: bench-poppy
 bench-poppy:
 	bash tb/run_bench.sh --sim poppy
+
+# The routed netlist against the RTL, in a folder of its own.
+.PHONY: equivalence-routed
+equivalence-routed:
+	$(MAKE) equivalence EQCHECK_NETLIST=$(LAYOUT_DIR)/final.v EQCHECK_DIR=$(BUILD)/eqcheck_routed
