@@ -49,7 +49,15 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+# The whole sign-off: every stage from the RTL to the GDS, the ECO, the
+# views, the command's run and the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) eco views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) checks
 
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early

@@ -69,6 +69,11 @@ set linear [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
 set core_width [expr {(-$linear + sqrt($linear ** 2 + 4.0 * $aspect_ratio * $core_area_target)) / (2.0 * $aspect_ratio)}]
 set core_width [snap_up $core_width $site_width]
 set core_height [snap_up [expr {$core_area_target / $core_width}] $row_height]
+# The outline was frozen with the RTL. The figures above now only report
+# how far the netlist has moved from 62%.
+puts [format "outline at 62%% of this netlist: core %.3f x %.3f um" $core_width $core_height]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -46,6 +46,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 # FLOORPLAN
 set site asap7sc7p5t
 set target_utilization 0.62
+# Frozen with the RTL: 62% of the frozen netlist's cells (10,473.1 um2) and
+# macros (12,917.0 um2). Die 167.886 x 235.170 um, 39,481.8 um2.
+set frozen_core_width 163.566
+set frozen_core_height 230.850
 set aspect_ratio 1.4                 ;# height over width
 set core_margin 2.16                 ;# die edge to core, 8 rows
 set window_macro fakeram7_64x256

@@ -40,12 +40,6 @@ reason = "APB addresses are word addresses, and no register has fields above bit
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "in test mode the resets bypass their synchronizers, so that the tester drives them like any input"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
