@@ -8,6 +8,8 @@ export TMPDIR := /tmp
 TOP := seaward_me
 BUILD := build
 THREADS ?= 4
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_SDC := constraints/core.sdc
 DESIGN_JSON := design.json
 design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES ?= $(call design_key,files)
@@ -70,8 +72,6 @@ ci:
 # SYNTH_NETLIST, PNR and PLATFORM_DIR from tools/tools.mk, and LAYOUT_DIR,
 # LAYOUT_SDC and THREADS from here. The flow leaves scan_en and test_mode
 # free, so it reads core.sdc.
-LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_SDC := constraints/core.sdc
 include flow/layout.mk
 include flow/views.mk
 include scripts/checks.mk

@@ -36,3 +36,21 @@ figure.
      - not run
      - not run
      - 25,186
+   * - :doc:`03_timing_fixes`
+     - dc2ca39
+     - placement
+     - +7.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,431
+   * - :doc:`04_first_route`
+     - d8297b7
+     - sign-off
+     - +15.1 (SS, extracted)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 26,524

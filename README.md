@@ -12,35 +12,43 @@ transcoding chip carries eight of them.
 
 ## Targets and results
 
-Figures are from commit ecdf6ba (RTL of 8ce4a62) unless a row says
-otherwise; the run records in `runs/` give the reports behind them.
+The RTL is frozen at commit dc2ca39. Layout and sign-off figures come from
+the run recorded as "First route and whole sign-off" in `runs/` (RTL of
+dc2ca39, flow of d8297b7); the records give the reports behind them.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps | WNS -136.5 ps after placement, ideal clocks | open |
-| `running_best` group at SS | slack >= 0, no exception | +55.1 ps after placement | met at placement |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off slack passes in func and shift at SS, TT and FF; flow +15.1 ps setup at SS | met |
+| hold at FF | slack >= 0 | flow +5.4 ps; sign-off passes | met |
+| `running_best` group at SS | slack >= 0, no exception | +105.9 ps on the routed layout, no exception touches it (own check) | met |
 | throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 (bench workload) | met, no margin |
-| SLVT share | <= 28% of cells | 7.6% (synthesis) | met |
-| outline | 1.4:1, long side west, 62% start | 167.454 x 234.630 um die, 61.9% | met, not frozen |
-| utilization after placement | -- | 67.0% | -- |
+| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
+| SLVT share | <= 28% of cells | 2.4% of 80,574 cells (own check) | met |
+| utilization | 62% start | 70.2% after routing (own check) | -- |
+| port-register clocks | 5% of the period or 30 ps of the mean | core_clk farthest +28.4 ps at FF, apb_clk -2.0 ps (own check) | met |
+| scan | 16 chains, balanced within one clock | 15 of 1,297 or 1,298 on core_clk, one of 652; every chain flushed on the routed netlist (own check) | met |
+| outline | 1.4:1, long side west, 62% at freeze | die 167.886 x 235.170 um, core 163.566 x 230.850 um | frozen |
 | pins | 487 west in bit order, rest south | all 15 floorplan checks pass | met |
-| layers | signals M1-M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
-| cells | about 80,000 placed instances | 65,343 synthesized, 75,347 placed | -- |
-| hold at FF, IR drop 3%, DRC, LVS | sign-off | not run | open |
+| layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
+| size | about 80,000 placed instances | 62,967 synthesized, about 84,900 placed with taps, tree and repair | -- |
+| routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing and LVS pass | met |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | open |
+| crossings | every crossing with its scheme | reset scheme fails through the test-mode bypass | open |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the
-reference model and its cases, the testbench (12 runs, all passing on the
-RTL), the full-size RTL, the constraints for both modes, synthesis,
-equivalence of the synthesized netlist with the RTL, the floorplan, power
-grid, scan insertion and placement, and the early sign-off of the placed
-design.
+Closed: the specification, interface, review table and integration notes
+(`doc/`), the reference model and its cases, the self-checking testbench
+(12 runs, all passing on the RTL, coverage above 90%), the full-size RTL,
+the constraints for both modes, synthesis, equivalence of the synthesized
+and the routed netlists with the RTL, floorplan, power grid, scan insertion
+and stitching, placement, clock trees, routing, fill, the GDS, the ECO
+stage and the hand-off views.
 
-Open: placed timing is 136.5 ps short of the clock; the clock tree, routing,
-GDS and a whole sign-off run have not been made; the mutant check catches
-23 of 30 mutants, below its bar of 26; the RTL is not frozen. The design is
-not signed off.
+Open, each listed in `signoff/pending`: the mutant check catches 25 of 30
+mutants against a bar of 26, and the crossing check follows the raw resets
+through the test-mode bypass of the reset synchronizers. The design is not
+signed off: no whole sign-off run has given SIGNOFF PASS.
 
 ## Running
 
@@ -49,13 +57,17 @@ The test command, which CI runs:
     make ci
 
 It checks that the bench cases are current, runs sign-off's lock, design,
-bench and mutant checks, synthesizes, proves the netlist equal to the RTL,
-places the design, runs the early sign-off on the placed DEF and holds the
-placed design to the floorplan and scan targets. It prints one line per step
-and ends on a count.
+bench, coverage and mutant checks, synthesizes, proves the netlist equal to
+the RTL, places the design, runs the early sign-off on the placed DEF, holds
+the placed design to the floorplan and scan targets, builds the clock trees,
+routes and finishes the layout, holds the routed report to its bars and
+proves the routed netlist equal to the RTL. It prints one line per step and
+ends on a count.
 
-Other targets: `make synth`, `make place`, `make bench`, `make equivalence`,
-`make check-floorplan`.
+`make signoff` rebuilds everything from the RTL to the GDS, runs the ECO,
+writes the views, runs the whole sign-off and the project's own checks.
+Other targets: `make synth`, `make place`, `make finish`, `make views`,
+`make checks`, `make bench`, `make equivalence`.
 
 ## Tools
 
@@ -71,12 +83,12 @@ provides the cells and macro views.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `seaward_me` |
-| `tb/` | the testbench, macro and clock-gate simulation models |
+| `tb/` | the testbench, scan and reset benches, macro and clock-gate models |
 | `model/`, `tests/cases/` | reference model and the generated bench cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement stages, pin order |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO and view stages, pin order |
 | `tools/` | tool-specific scripts and the make include |
-| `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | own checks (floorplan and scan targets, CI steps) |
-| `doc/` | specification, interface, integration notes, review table, bench and model notes |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `scripts/` | own checks and the CI steps |
+| `doc/` | specification, interface, integration notes, review table, bench, model and check notes |
 | `runs/` | run table and records |
