@@ -27,8 +27,9 @@ SPEF                           parasitics of the routed block
 SDC, func and shift            the constraints of each mode
 ============================== ==========================================================
 
-The views will be written by ``make views``. That target is not yet in the
-Makefile, and no view has been built.
+``make views`` writes them into ``build/views/`` from the final database,
+and ``make check-views`` holds them to the layout (pins, edges, arcs,
+corners, parasitics).
 
 Two notes on their contents:
 
@@ -166,9 +167,9 @@ every port in shift    4.0 ns   4.0 ns   about 6 ns    --
 Not yet done
 ------------
 
-- The clock trees, routing and sign-off have not been run. The block has
-  been through synthesis, floorplan and placement only, with ideal clocks.
-  In the first placement run ``core_clk`` missed by 136.5 ps.
-- No view has been built, and ``make views`` does not exist yet.
-- IR drop, DRC and LVS have not been run.
-- The outline is not frozen.
+- The block is not signed off. The whole sign-off run of the frozen RTL
+  passed timing in both modes at SS, TT and FF, IR drop, routing, LVS and
+  equivalence, and failed the crossing check on the reset bypass and the
+  mutant check at 25 of 30 mutants. ``signoff/pending`` lists both.
+- The views have been built from a routed database of an earlier netlist,
+  not yet from the frozen one.

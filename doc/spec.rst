@@ -593,17 +593,22 @@ core. Its core is sized so that the synthesized cells and the macros fill
 62% of it, before the scan swap. The macro area comes from the LEF sizes
 (33.25 x 46.8 um for a window macro, 8.36 x 28.0 um for a block buffer).
 
-================================ ==========================================
-item                             trial synthesis
-================================ ==========================================
-cells, before the scan swap      10,355.5 um2
-macros                           8 x 1,556.1 + 2 x 234.1 = 12,917.0 um2
-core area at 62%                 (10,355.5 + 12,917.0) / 0.62 = 37,536 um2
-core                             163.134 x 230.310 um, on the site and row grid
-die                              167.454 x 234.630 um, height / width 1.401
-================================ ==========================================
+================================ =============================== ===============================
+item                             trial synthesis                 frozen RTL (dc2ca39)
+================================ =============================== ===============================
+cells, before the scan swap      10,355.5 um2                    10,473.1 um2
+macros                           8 x 1,556.1 + 2 x 234.1         12,917.0 um2
+                                 = 12,917.0 um2
+core area at 62%                 37,536 um2                      37,759 um2
+core                             163.134 x 230.310 um            163.566 x 230.850 um
+die                              167.454 x 234.630 um            167.886 x 235.170 um,
+                                                                 39,481.8 um2
+================================ =============================== ===============================
 
-The outline follows the netlist until RTL freeze, when it is frozen.
+The RTL is frozen at commit dc2ca39, and the outline with it: the floorplan
+script now holds the core of 163.566 x 230.850 um and only reports how far
+a later netlist moves from 62%. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
