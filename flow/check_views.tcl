@@ -7,6 +7,11 @@ set modes {func shift}
 set corner_ratio_max 0.9             ;# fast over slow clock-to-output
 set apb_clock_ports {apb_* {scan_in[15]} {scan_out[15]}}   ;# chain 15 runs on apb_clk
 set held_ports {scan_en test_mode}   ;# case analysis in the functional mode
+# The scan outputs pass an AND with test_mode, so the functional views hold
+# them at 0 and give them no arc.
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend held_ports "scan_out\[$chain\]"
+}
 set reset_ports {core_rst_n apb_rst_n}
 set clock_ports {core_clk apb_clk}
 set passed 0
@@ -261,7 +266,7 @@ if {"corners" in $parts} {
   set faults {}
   set ratios {}
   foreach port $ports {
-    if {[dict get $port_direction $port] ne "output"} {
+    if {[dict get $port_direction $port] ne "output" || $port in $held_ports} {
       continue
     }
     foreach side {max min} {

@@ -9,6 +9,9 @@ again from a clean clone in the CI run and gave the same layout figures.
 Layout
 ------
 
+The picture in ``runs/final.png`` is drawn by ``flow/image.tcl`` from the
+final DEF at 0.25 um a pixel, supplies hidden.
+
 =============================== =====================================
 figure                          value
 =============================== =====================================
@@ -57,8 +60,18 @@ jobs. Excerpts::
    PASS  rtl          7 of 7 items passed
    PASS  clocks       16 of 16 items passed
    PASS  sdc          21 of 21 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        1 of 1 items passed
    FAIL  structure    5 of 7 items passed
    FAIL  crossings    4 of 6 items passed
+   FAIL  mutants      1 of 2 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL seaward_me (not signed off): 25 passed; failed: mutants, structure, crossings, record
+
+   figures: power_mw=143.59 setup_slack_ns=0.021563 hold_slack_ns=0.004932
+            die_area_um2=39482 cell_area_um2=13482 wire_length_um=8.3036e+05
 
 Static IR drop at the workload's power, fed at the M9 straps: VDD 2.43%,
 VSS 2.04% (worst 17.0 mV and 14.3 mV).
@@ -83,5 +96,10 @@ On the routed layout of the CI run (``make checks``)::
    PASS scan_shift chain 15: 652 flip-flops, not inverting
    reset_x: 24 passed, 0 failed (final netlist)
 
-Not run: the mutant, gate-level and DRC results of this run are in the run
-table once it has ended; ``runs/signoff.csv`` is not yet recorded.
+The mutant check caught 25 of 30 mutants over all modules (bar 26) and 16
+of 20 in control logic. Of the five survivors over all modules, three show
+nothing at the ports in any run that the bench makes (a clock enable held
+on while idle, a fetch record in a state that the pair rule never reaches,
+and a change of window placement, whose request order the specification
+leaves free), and two in the scheduler's drop path are not yet analysed. The record check
+failed because the run was not made with ``--record``.

@@ -8,7 +8,7 @@ programmed margin of the best. It is a flat ASAP7 hard macro for 1.5 GHz with
 eight 64x256 window macros and two 64x64 block-buffer macros, and the
 transcoding chip carries eight of them.
 
-<img src="runs/place.png" width="300" alt="placed seaward_me: two columns of window macros around the array channel, block buffers by the west pin wall">
+<img src="runs/final.png" width="300" alt="routed seaward_me: two columns of window macros around the array channel, block buffers by the west pin wall">
 
 ## Targets and results
 
@@ -23,6 +23,7 @@ dc2ca39, flow of d8297b7); the records give the reports behind them.
 | `running_best` group at SS | slack >= 0, no exception | +105.9 ps on the routed layout, no exception touches it (own check) | met |
 | throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 (bench workload) | met, no margin |
 | IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
+| power | -- | 143.6 mW on the workload at 667 ps (estimate: the SRAM views are typical only) | -- |
 | SLVT share | <= 28% of cells | 2.4% of 80,574 cells (own check) | met |
 | utilization | 62% start | 70.2% after routing (own check) | -- |
 | port-register clocks | 5% of the period or 30 ps of the mean | core_clk farthest +28.4 ps at FF, apb_clk -2.0 ps (own check) | met |
@@ -47,7 +48,10 @@ stage and the hand-off views.
 
 Open, each listed in `signoff/pending`: the mutant check catches 25 of 30
 mutants against a bar of 26, and the crossing check follows the raw resets
-through the test-mode bypass of the reset synchronizers. The design is not
+through the test-mode bypass of the reset synchronizers. The whole sign-off
+run ended SIGNOFF FAIL on these two, on structure (fixed since in the
+configuration) and on the record check, because that run was not made
+with `--record`. The design is not
 signed off: no whole sign-off run has given SIGNOFF PASS.
 
 ## Running
