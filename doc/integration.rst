@@ -171,5 +171,6 @@ Not yet done
   passed timing in both modes at SS, TT and FF, IR drop, routing, LVS and
   equivalence, and failed the crossing check on the reset bypass and the
   mutant check at 25 of 30 mutants. ``signoff/pending`` lists both.
-- The views have been built from a routed database of an earlier netlist,
-  not yet from the frozen one.
+- The views were built from the routed layout of the frozen RTL and passed
+  ``make check-views`` (15 items), but none is committed as a reference,
+  so sign-off's rebuilt check has nothing to compare yet.
