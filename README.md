@@ -32,7 +32,7 @@ dc2ca39, flow of d8297b7); the records give the reports behind them.
 | pins | 487 west in bit order, rest south | all 15 floorplan checks pass | met |
 | layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
 | size | about 80,000 placed instances | 62,967 synthesized, about 84,900 placed with taps, tree and repair | -- |
-| routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing and LVS pass | met |
+| routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | met |
 | mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | open |
 | crossings | every crossing with its scheme | reset scheme fails through the test-mode bypass | open |
 
