@@ -48,10 +48,9 @@ stage and the hand-off views.
 
 Open, each listed in `signoff/pending`: the mutant check catches 25 of 30
 mutants against a bar of 26, and the crossing check follows the raw resets
-through the test-mode bypass of the reset synchronizers. The whole sign-off
-run ended SIGNOFF FAIL on these two, on structure (fixed since in the
-configuration) and on the record check, because that run was not made
-with `--record`. The design is not
+through the test-mode bypass of the reset synchronizers. The last whole
+sign-off run, which recorded `runs/signoff.csv`, ended SIGNOFF OPEN: 26
+checks passed and these two stand open. The design is not
 signed off: no whole sign-off run has given SIGNOFF PASS.
 
 ## Running
