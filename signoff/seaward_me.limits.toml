@@ -95,3 +95,9 @@ load_ff = 5.0
 figure = "cycles_per_ref_at_16_rows"
 value = "bench_cycles_per_ref * bench_array_rows / 16"
 max = 256
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 167.886 x 235.170 um: 62% of the frozen netlist's cells and macros, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 39482
