@@ -189,12 +189,14 @@ address    name        access reset   fields
 0x014      DIST1       R/W    0       the same for reference 1
 ...        ...
 0x028      DIST6       R/W    0       the same for reference 6
+0x02C      PARAMS      R      R       bits 4:0 ARRAY_ROWS, the number of array rows
 0x100      COST[0]     R/W    0       bits 7:0 vector cost of a difference of 0
 ...        ...
 0x1FC      COST[63]    R/W    0       bits 7:0 vector cost of a difference of 63
 ========== =========== ====== ======= ============================================
 
-Distances are two's complement, -128 to +127. CTRL reads 0.
+Distances are two's complement, -128 to +127. CTRL reads 0. PARAMS reads the
+build's ``ARRAY_ROWS`` (16 or 8), and a write to it is ignored without an error.
 
 STATUS bits:
 

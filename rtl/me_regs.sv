@@ -1,6 +1,8 @@
 // APB3 register file and the APB side of the engine crossings.
 
-module me_regs (
+module me_regs #(
+  parameter int ARRAY_ROWS = 16
+) (
   input  logic         apb_clk,
   input  logic         apb_reset,
   input  logic         apb_port_reset,   // copy of apb_reset for apb_pready
@@ -32,6 +34,7 @@ module me_regs (
   localparam logic [9:0] WORD_MARGIN = 10'h003;
   localparam logic [9:0] WORD_DIST0  = 10'h004;
   localparam logic [9:0] WORD_DIST6  = 10'h00A;
+  localparam logic [9:0] WORD_PARAMS = 10'h00B;
 
   logic [9:0] word;
   logic       dist_hit;
@@ -267,6 +270,9 @@ module me_regs (
         end
         WORD_MARGIN: begin
           read_data[15:0] = cfg_margin;
+        end
+        WORD_PARAMS: begin
+          read_data[4:0] = 5'(ARRAY_ROWS);
         end
         default: begin
           refuse = 1'b1;

@@ -64,7 +64,7 @@ module seaward_me #(
   logic         core_busy;
   logic         frame_start, frame_done, engine_busy;
 
-  me_regs u_regs (
+  me_regs #(.ARRAY_ROWS(ARRAY_ROWS)) u_regs (
     .apb_clk          (apb_clk),
     .apb_reset        (apb_reset),
     .apb_port_reset   (apb_port_reset),
