@@ -19,6 +19,7 @@
     "rtl/me_sram_64x256.sv",
     "rtl/me_sync_level.sv",
     "rtl/me_sync_toggle.sv",
+    "rtl/me_test_mux.sv",
     "rtl/me_window_buffer.sv",
     "rtl/seaward_me.sv"
   ],

@@ -29,7 +29,24 @@ module me_reset_sync (
   end
 
   // SCAN BYPASS
-  assign reset      = test_mode ? ~rst_n : ~retime_q[1];
-  assign port_reset = test_mode ? ~rst_n : ~port_q;
+  // The select is made of kit cells. In functional mode test_mode is held at 0,
+  // so the raw reset stops at a gate whose output is constant.
+  logic raw_reset;
+
+  assign raw_reset = ~rst_n;
+
+  me_test_mux u_reset_select (
+    .test_mode  (test_mode),
+    .test_value (raw_reset),
+    .func_value (~retime_q[1]),
+    .out        (reset)
+  );
+
+  me_test_mux u_port_select (
+    .test_mode  (test_mode),
+    .test_value (raw_reset),
+    .func_value (~port_q),
+    .out        (port_reset)
+  );
 
 endmodule

@@ -55,7 +55,7 @@ else
   for file in "${rtl[@]}"; do
     [ -f "$file" ] || fail "$file not found"
   done
-  printf '%s\n' "tb/$top.sv" "${rtl[@]}" "${macro_models[@]}" tb/cells/ICGx1_ASAP7_75t_L.v > "$list"
+  printf '%s\n' "tb/$top.sv" "${rtl[@]}" "${macro_models[@]}" tb/cells/*.v > "$list"
 fi
 
 if [ "$mode" = scan ]; then

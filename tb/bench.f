@@ -16,9 +16,13 @@ rtl/me_seed.sv
 rtl/me_sram_64x256.sv
 rtl/me_sync_level.sv
 rtl/me_sync_toggle.sv
+rtl/me_test_mux.sv
 rtl/me_window_buffer.sv
 rtl/seaward_me.sv
 tb/macros/fakeram7_64x256.v
 tb/macros/fakeregfile_64x64.v
+tb/cells/AND2x2_ASAP7_75t_L.v
 tb/cells/ICGx1_ASAP7_75t_L.v
+tb/cells/INVx1_ASAP7_75t_L.v
+tb/cells/OR2x2_ASAP7_75t_L.v
 tb/seaward_me_tb.sv

@@ -1,0 +1,10 @@
+// Behavioural model of the kit's inverter, for simulation only.
+
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
