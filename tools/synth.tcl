@@ -98,10 +98,12 @@ set_clock_latency 0 [all_clocks]
 # leaves room for what placement and routing lose.
 set_timing_derate -late 1.10 -cell_delay -net_delay
 
-# A clock gate that the RTL places is kept even when its enable is constant.
-set gates [get_cells -quiet -filter {ref_name =~ ICG*}]
-if {[llength $gates]} {
-    set_dont_touch $gates
+# A kit cell that the RTL places is kept as it stands: a clock gate even when
+# its enable is constant, and the test-mode selects of the reset synchronizers,
+# which sign-off's crossing search must see held by case analysis.
+set placed [get_cells -quiet -filter {ref_name =~ *_ASAP7_75t_*}]
+if {[llength $placed]} {
+    set_dont_touch $placed
 }
 
 # SYNTHESIS
