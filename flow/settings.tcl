@@ -168,12 +168,37 @@ proc read_libraries {} {
   }
 }
 
+# The platform's RC settings stop at M7, and grid analysis stops on a layer
+# without resistance. M8 and M9 take the resistance per micron that the kit's
+# extraction rules give at minimum width and spacing (the first row of each
+# layer's RESOVER table, about 8.4e-3 and 8.9e-3 ohm/um).
+proc extraction_resistance {layer} {
+  set metal [string range $layer 1 end]
+  set rules [open $::platform_dir/rcx_patterns.rules]
+  set found 0
+  set value {}
+  while {[gets $rules line] >= 0} {
+    if {$found && [llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
+      set value [lindex $line 3]
+      break
+    }
+    if {[string trim $line] eq "Metal $metal RESOVER 0"} {
+      set found 1
+    }
+  }
+  close $rules
+  if {$value eq {}} {
+    error "no resistance for $layer in $::platform_dir/rcx_patterns.rules"
+  }
+  return $value
+}
+
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
-  # The platform leaves M8 and M9 without resistance, which stops grid analysis.
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+  foreach layer {M8 M9} {
+    set_layer_rc -layer $layer -resistance [extraction_resistance $layer]
+  }
   set_dont_use $::dont_use_cells
 }
 
