@@ -155,9 +155,24 @@ reference 0 while N's six projected windows are fetched and seeded, then
 N's searched references in rank order, then block N+2's reference 0, and so
 on. If block N's ranking is not ready when the array needs work, a later
 block's reference-0 search may run first. Each block in flight has its own
-seeds, ranking, block best and held result beats, and a search starts only
-when the result unit has room for its beat, so the array never stops inside
-a search. The order of searches changes no result.
+seeds, ranking and block best, and a search starts only when the result unit
+has room for its beat, so the array never stops inside a search. The order
+of searches changes no result.
+
+Blocks are numbered modulo 8 as they enter (the block tag). A block holds one
+of the four block entries for its rows and descriptor, and the result slot of
+its tag for its seven beats:
+
+- a new block takes the lowest free entry, and it is accepted only when an
+  entry and its result slot are both free;
+- a block gives its entry back once it has nothing left to launch (every rank
+  decided and no survivor waiting), 20 cycles after that point, by which time
+  its last search has read all 16 block rows;
+- the result slot is freed when the block's last beat is taken.
+
+So up to eight blocks can wait for their beats to leave while four new
+blocks enter behind them. Reference-0 searches and window requests still go
+in block order.
 
 The throughput figure is measured at the ports over the steady part of a long
 frame: the cycles between the first and the last result beat of that part,
@@ -166,9 +181,12 @@ row of a window on consecutive cycles, the first 32 cycles after the request
 is accepted, and mode decision takes every result beat at once. Under those
 conditions the figure is at most 256 x 16 / R.
 
-At R = 16 the workload run of the testbench measures 256.0 cycles per
-searched reference (53,494 cycles for 209 searches in the steady part), so
-the array has no idle cycle there. At R = 8 it measures 512.0.
+Note that a block's first beat leaves when the block before it is complete,
+and by then one or two later reference-0 searches may already have run. In
+random traffic the number of such searches differs between the two ends of
+the steady part, so the figure can be off by up to two searches' worth. Where
+the frame repeats a sequence of blocks and the steady part spans whole
+periods, both ends see the same state and the figure is exact.
 
 Critical chain
 ~~~~~~~~~~~~~~
@@ -207,16 +225,18 @@ may be searched next:
   reference-0 windows do not share a pair with a window of a block whose
   rank 1 is still open.
 
-Known limit
-~~~~~~~~~~~
+Block entries
+~~~~~~~~~~~~~
 
-The four block entries can stall the array. When a block still has a search
-running and the two or three blocks behind it drop every reference, all four
-entries hold blocks whose beats wait for the first block's, no new block can
-enter, and the array idles for about 135 cycles until that search ends. In
-random traffic we saw this in about one block in 40. The workload run does
-not show it. Removing it would take result storage for more than four
-blocks and an entry released at its block's last launch.
+With one result store per block entry, entries were taken in turn and freed
+by a block's last beat. When a block still had a search running and the two
+or three blocks behind it dropped every reference, all four entries held
+blocks whose beats waited for the first block's, no new block could enter,
+and the array idled for about 135 cycles until that search ended. Random
+traffic (the stress case run at full rate) measured 260.3 cycles per searched
+reference. With entries released at a block's last launch, eight result
+slots and the lowest free entry taken, the same traffic runs with no idle
+array cycle between the steady part's first and last beats.
 
 Array and data flow
 -------------------
@@ -451,7 +471,7 @@ Clock gates
 
 Every clock gate is an ``me_clock_gate``, the wrapper of the PDK's
 integrated clock-gating cell (ICGx1), with its test enable on ``scan_en``.
-Synthesis infers no gate of its own. At R = 16 there are 41:
+Synthesis infers no gate of its own. At R = 16 there are 45:
 
 ========================================= ====== ===================================
 registers                                 gates  enable
@@ -462,11 +482,11 @@ window and block row buses                2      read data valid
 window read register                      1      macro read in the cycle before
 block copy of the seed unit               1      block load or seed row
 configuration copy                        1      synchronized start pulse
-result beat store of each block entry     4      beat written to that entry
+result beat store of each result slot     8      beat written to that slot
 ========================================= ====== ===================================
 
 At R = 8 each of the eight rows has two window and two block registers, so
-the count is again 41. In shift every gate is open, because its test enable
+the count is again 45. In shift every gate is open, because its test enable
 is 1. In capture ``scan_en`` is 0 and every gate follows its functional
 enable.
 

@@ -13,15 +13,21 @@ module me_block_buffer (
   // entries
   output logic [3:0]    entry_desc_valid,
   output logic [3:0]    entry_rows_valid,
-  output logic [3:0]    entry_last,
+  output logic [11:0]   entry_tag,       // 3 bits each
   output logic [47:0]   entry_pos_x,     // 12 bits each
   output logic [47:0]   entry_pos_y,
   output logic [51:0]   entry_pf_x,      // predicted vector in full pel, 13 bits each
   output logic [51:0]   entry_pf_y,
   output logic [47:0]   entry_c0_x,      // reference 0 window centre, 12 bits each
   output logic [47:0]   entry_c0_y,
-  input  logic          release_en,
-  input  logic [1:0]    release_entry,
+  input  logic [1:0]    release_en,      // one port for each scheduler context
+  input  logic [3:0]    release_entry,
+
+  // result slots
+  input  logic [7:0]    result_room,
+  output logic          alloc_en,
+  output logic [2:0]    alloc_tag,
+  output logic          alloc_last,
 
   // row reads, the array first
   input  logic          array_rd_en,
@@ -51,7 +57,12 @@ module me_block_buffer (
 
   // BEAT POSITION
   // The next ready must hold whether or not the beat offered now is taken.
-  logic [1:0] write_entry_q, write_entry;
+  // A block's tag counts blocks modulo 8 and names its result slot. A block
+  // takes the lowest free entry, since blocks leave their entries out of order.
+  logic [2:0] write_tag_q, write_tag;
+  logic [1:0] write_entry_q, free_entry;
+  logic [3:0] open_entries;
+  logic       free_any;
   logic [4:0] beat_q, beat;
   logic [3:0] busy_q, busy;
   logic       in_frame_q, in_frame;
@@ -66,30 +77,42 @@ module me_block_buffer (
   assign in_frame   = frame_start || (in_frame_q && !frame_end);
 
   always_comb begin
-    write_entry = write_entry_q;
-    beat        = beat_q;
+    write_tag = write_tag_q;
+    beat      = beat_q;
     if (taken) begin
       if (beat_q == 5'd16) begin
-        write_entry = write_entry_q + 2'd1;
-        beat        = 5'd0;
+        write_tag = write_tag_q + 3'd1;
+        beat      = 5'd0;
       end else begin
         beat = beat_q + 5'd1;
       end
     end
 
-    busy = busy_q;
-    if (release_en)
-      busy[release_entry] = 1'b0;
+    open_entries = ~busy_q;
+    for (int p = 0; p < 2; p++)
+      if (release_en[p])
+        open_entries[release_entry[2*p +: 2]] = 1'b1;
+    free_entry = '0;
+    for (int e = 3; e >= 0; e--)
+      if (open_entries[e])
+        free_entry = 2'(e);
+
+    busy = ~open_entries;
     if (descriptor)
-      busy[write_entry_q] = 1'b1;
+      busy[free_entry] = 1'b1;
   end
 
-  assign take_now  = beat != 5'd0 || !busy[write_entry];
-  assign take_next = beat != 5'd16 || (!busy[write_entry + 2'd1] && !last);
+  // Releases only add room, so room seen at ready still holds at the descriptor.
+  // A result slot is freed only by its block's last beat, long after that block
+  // left its entry, so its room is read from the register.
+  assign free_any  = busy != 4'hF;
+  assign take_now  = beat != 5'd0 || (free_any && result_room[write_tag]);
+  assign take_next = beat != 5'd16 || (free_any && result_room[write_tag + 3'd1] && !last);
   assign ready     = in_frame && take_now && (!ready_q || take_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      write_tag_q   <= '0;
       write_entry_q <= '0;
       beat_q        <= '0;
       busy_q        <= '0;
@@ -97,8 +120,10 @@ module me_block_buffer (
       last_q        <= 1'b0;
       ready_q       <= 1'b0;
     end else begin
-      write_entry_q <= write_entry;
+      write_tag_q   <= write_tag;
       beat_q        <= beat;
+      if (descriptor)
+        write_entry_q <= free_entry;
       busy_q        <= busy;
       in_frame_q    <= in_frame;
       last_q        <= last;
@@ -184,7 +209,7 @@ module me_block_buffer (
       stage3_q <= stage2_q;
     end
     if (descriptor) begin
-      desc_entry_q <= write_entry_q;
+      desc_entry_q <= free_entry;
       pos_x_q      <= blk_data_q[11:0];
       pos_y_q      <= blk_data_q[27:16];
       pred_x_q     <= blk_data_q[47:32];
@@ -208,13 +233,12 @@ module me_block_buffer (
         desc_valid_q[desc_entry_q] <= 1'b1;
       if (taken && beat_q == 5'd16)
         rows_valid_q[write_entry_q] <= 1'b1;
-      if (release_en) begin
-        desc_valid_q[release_entry] <= 1'b0;
-        rows_valid_q[release_entry] <= 1'b0;
-      end
+      for (int p = 0; p < 2; p++)
+        if (release_en[p]) begin
+          desc_valid_q[release_entry[2*p +: 2]] <= 1'b0;
+          rows_valid_q[release_entry[2*p +: 2]] <= 1'b0;
+        end
     end
-    if (descriptor)
-      entry_last[write_entry_q] <= blk_data_q[64];
     for (int e = 0; e < 4; e++) begin
       if (stage3_q && desc_entry_q == 2'(e)) begin
         entry_pos_x[12*e +: 12] <= pos_x_q;
@@ -229,5 +253,22 @@ module me_block_buffer (
 
   assign entry_desc_valid = desc_valid_q;
   assign entry_rows_valid = rows_valid_q;
+
+  // TAGS
+  logic [2:0] tag_q [4];
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < 4; e++)
+      if (descriptor && free_entry == 2'(e))
+        tag_q[e] <= write_tag_q;
+
+  for (genvar e = 0; e < 4; e++) begin : g_tag
+    assign entry_tag[3*e +: 3] = tag_q[e];
+  end
+
+  // RESULT SLOT
+  assign alloc_en   = descriptor;
+  assign alloc_tag  = write_tag_q;
+  assign alloc_last = blk_data_q[64];
 
 endmodule

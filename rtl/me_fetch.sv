@@ -21,6 +21,7 @@ module me_fetch (
 
   // block entries
   input  logic [3:0]   entry_desc_valid,
+  input  logic [11:0]  entry_tag,
   input  logic [47:0]  entry_pos_x,
   input  logic [47:0]  entry_pos_y,
   input  logic [47:0]  entry_c0_x,
@@ -119,10 +120,23 @@ module me_fetch (
 
   // R0 WINDOWS
   // Per entry: none, requested, full, launched. At most two are fetched ahead of their search.
+  // Requests go in block order, so the next one is the entry that holds the next tag.
   logic [1:0] r0_state_q [4];
   logic [3:0] r0_slot_q  [4];
+  logic [2:0] r0_next_tag_q;
   logic [1:0] r0_next_q;
+  logic       r0_next_found;
   logic [2:0] r0_ahead;
+
+  always_comb begin
+    r0_next_q     = '0;
+    r0_next_found = 1'b0;
+    for (int e = 0; e < 4; e++)
+      if (entry_desc_valid[e] && entry_tag[3*e +: 3] == r0_next_tag_q) begin
+        r0_next_q     = 2'(e);
+        r0_next_found = 1'b1;
+      end
+  end
 
   always_comb begin
     r0_ahead = '0;
@@ -246,7 +260,7 @@ module me_fetch (
   end
 
   assign r0_hold = r0_late[0] || r0_late[1];
-  assign want_r0 = entry_desc_valid[r0_next_q] && r0_state_q[r0_next_q] == 2'd0 &&
+  assign want_r0 = r0_next_found && r0_state_q[r0_next_q] == 2'd0 &&
                    r0_ahead < 3'd2 && !r0_hold;
 
   // WINDOW RECORDS
@@ -289,7 +303,7 @@ module me_fetch (
         win_state_q[w] <= '0;
       for (int e = 0; e < 4; e++)
         r0_state_q[e] <= '0;
-      r0_next_q <= '0;
+      r0_next_tag_q <= '0;
     end else begin
       for (int c = 0; c < 2; c++)
         if (ctx_alloc[c])
@@ -302,7 +316,7 @@ module me_fetch (
 
       if (issue_r0) begin
         r0_state_q[r0_next_q] <= 2'd1;
-        r0_next_q <= r0_next_q + 2'd1;
+        r0_next_tag_q <= r0_next_tag_q + 3'd1;
       end
       if (r0_done)
         r0_state_q[q_entry[q_head_q]] <= 2'd2;

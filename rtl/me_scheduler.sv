@@ -6,6 +6,9 @@ module me_scheduler (
 
   // block entries
   input  logic [3:0]   entry_rows_valid,
+  input  logic [11:0]  entry_tag,
+  output logic [1:0]   release_en,        // one port for each context
+  output logic [3:0]   release_entry,
   input  logic [51:0]  entry_pf_x,
   input  logic [51:0]  entry_pf_y,
   input  logic [47:0]  entry_c0_x,
@@ -82,7 +85,7 @@ module me_scheduler (
 
   // result beats
   output logic         beat_en,
-  output logic [1:0]   beat_entry,
+  output logic [2:0]   beat_tag,
   output logic [2:0]   beat_index,
   output logic [15:0]  beat_cost,
   output logic [11:0]  beat_vec_x,
@@ -92,8 +95,11 @@ module me_scheduler (
 );
 
   // CONTEXTS
+  // A block is known by its tag, which counts blocks modulo 8 and names its
+  // result slot, and by the block entry that holds its rows.
   logic        busy_q      [2];
-  logic [1:0]  entry_q     [2];
+  logic [2:0]  entry_q     [2];     // tag
+  logic [1:0]  block_entry_q    [2];     // block entry
   logic        r0_done_q   [2];
   logic [5:0]  proj_q      [2];     // projected centres known, by reference
   logic [15:0] best_q      [2];     // reference 0 and the ranks that a decision may use
@@ -119,14 +125,15 @@ module me_scheduler (
   logic [11:0] centre_y_q  [2][6];
   logic        closing_q   [2];     // a rank was dropped, so every later rank drops too
   logic        reserve_q   [2];     // an R0 search has taken the context while it closes
-  logic [1:0]  reserve_entry_q [2];
+  logic [2:0]  reserve_entry_q [2];
+  logic [1:0]  reserve_block_q     [2];
   logic        older_q;
 
   for (genvar c = 0; c < 2; c++) begin : g_ctx_out
     logic proj_now;
 
     assign ctx_busy[c]         = busy_q[c];
-    assign ctx_entry[2*c +: 2] = entry_q[c];
+    assign ctx_entry[2*c +: 2] = block_entry_q[c];
 
     // The window of reference 1 may be requested in the cycle its centre arrives, so
     // fetch sees that centre at once. The others arrive a cycle apart and cannot be
@@ -152,7 +159,8 @@ module me_scheduler (
   // One per parity; a search's result comes back while the next search runs.
   logic        rec_r0_q    [2];
   logic        rec_ctx_q   [2];
-  logic [1:0]  rec_entry_q [2];
+  logic [2:0]  rec_entry_q [2];
+  logic [1:0]  rec_block_q     [2];
   logic [2:0]  rec_rank_q  [2];
   logic [2:0]  rec_ref_q   [2];
   logic [11:0] rec_cx_q    [2];
@@ -167,7 +175,7 @@ module me_scheduler (
   // the upper eight bits from three values formed ahead: centre - 1, centre and
   // centre + 1.
   logic        res_q, res_r0_q, res_ctx_q;
-  logic [1:0]  res_entry_q;
+  logic [2:0]  res_entry_q;
   logic [2:0]  res_rank_q, res_ref_q;
   logic [15:0] res_cost_q;
   logic [11:0] res_vec_x_q, res_vec_y_q;
@@ -339,7 +347,9 @@ module me_scheduler (
   logic        free_ctx;
   logic        any_free;
   logic        closing_free;
-  logic [1:0]  r0_ptr_q;
+  logic [2:0]  r0_ptr_q;
+  logic [3:0]  r0_hit;
+  logic [1:0]  r0_block;
   logic [3:0]  r0_cand_slot;
   logic [3:0]  r0_ok;
   logic        r0_can;
@@ -351,8 +361,18 @@ module me_scheduler (
   assign closing_free = (closing_q[0] && !reserve_q[0]) || (closing_q[1] && !reserve_q[1]);
   assign any_free     = !busy_q[0] || !busy_q[1] || closing_free;
   assign free_ctx     = (!busy_q[0] || !busy_q[1]) ? busy_q[0] : !(closing_q[0] && !reserve_q[0]);
-  assign r0_cand_slot = r0_slot[4*r0_ptr_q +: 4];
-  assign r0_can       = r0_ok[r0_ptr_q];
+  // The next reference-0 search is the oldest block's, found by its tag.
+  always_comb begin
+    r0_block = '0;
+    for (int e = 0; e < 4; e++) begin
+      r0_hit[e] = entry_rows_valid[e] && entry_tag[3*e +: 3] == r0_ptr_q;
+      if (r0_hit[e])
+        r0_block = 2'(e);
+    end
+  end
+
+  assign r0_cand_slot = r0_slot[4*r0_block +: 4];
+  assign r0_can       = (r0_hit & r0_ok) != '0;
 
   for (genvar e = 0; e < 4; e++) begin : g_r0_ok
     assign r0_ok[e] = entry_rows_valid[e] && r0_full[e] && !slot_filling[r0_slot[4*e +: 4] ^ 4'd1];
@@ -373,18 +393,20 @@ module me_scheduler (
   assign launch     = take_r0 || take_ctx;
 
   // Launch fields
-  logic [1:0]  l_entry;
+  logic [2:0]  l_entry;
+  logic [1:0]  l_block;
   logic [2:0]  l_rank, l_ref;
   logic [11:0] l_cx, l_cy;
 
   assign l_entry = take_r0 ? r0_ptr_q : entry_q[launch_ctx];
+  assign l_block     = take_r0 ? r0_block : block_entry_q[launch_ctx];
   assign l_rank  = take_r0 ? 3'd0 : ready_rank_q[launch_ctx];
   assign l_ref   = take_r0 ? 3'd0 : ready_ref_q[launch_ctx];
-  assign l_cx    = take_r0 ? entry_c0_x[12*r0_ptr_q +: 12] : ready_cx_q[launch_ctx];
-  assign l_cy    = take_r0 ? entry_c0_y[12*r0_ptr_q +: 12] : ready_cy_q[launch_ctx];
+  assign l_cx    = take_r0 ? entry_c0_x[12*r0_block +: 12] : ready_cx_q[launch_ctx];
+  assign l_cy    = take_r0 ? entry_c0_y[12*r0_block +: 12] : ready_cy_q[launch_ctx];
 
   assign launch_slot   = take_r0 ? r0_cand_slot : surv_slot[launch_ctx];
-  assign launch_entry  = l_entry;
+  assign launch_entry  = l_block;
   assign launch_parity = parity_q;
 
   // COST PARAMETERS
@@ -413,8 +435,8 @@ module me_scheduler (
     param_parity_q <= half_parity_q;
     param_cx_q     <= rec_cx_q[stage_parity_q];
     param_cy_q     <= rec_cy_q[stage_parity_q];
-    param_pf_x_q   <= entry_pf_x[13*rec_entry_q[stage_parity_q] +: 13];
-    param_pf_y_q   <= entry_pf_y[13*rec_entry_q[stage_parity_q] +: 13];
+    param_pf_x_q   <= entry_pf_x[13*rec_block_q[stage_parity_q] +: 13];
+    param_pf_y_q   <= entry_pf_y[13*rec_block_q[stage_parity_q] +: 13];
     base_low_x_q   <= {1'b0, param_cx_q[6:0]} - {1'b0, param_pf_x_q[6:0]};
     base_low_y_q   <= {1'b0, param_cy_q[6:0]} - {1'b0, param_pf_y_q[6:0]};
     base_high_x_q  <= 7'(signed'(param_cx_q[11:7])) - 7'(signed'(param_pf_x_q[12:7]));
@@ -426,7 +448,7 @@ module me_scheduler (
   assign param_base_y = {base_high_y_q - 7'(base_low_y_q[7]), base_low_y_q[6:0]};
 
   assign r0_launch       = take_r0;
-  assign r0_launch_entry = r0_ptr_q;
+  assign r0_launch_entry = r0_block;
 
   // Context update events
   logic       free_now    [2];
@@ -434,7 +456,8 @@ module me_scheduler (
   logic       reserve_set [2];
   logic       release_now [2];
   logic       alloc_now   [2];
-  logic [1:0] alloc_entry [2];
+  logic [2:0] alloc_entry [2];
+  logic [1:0] alloc_block     [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_alloc
     assign free_now[c]    = busy_q[c] && next_q[c] == 3'd7 && !ready_q[c];
@@ -443,6 +466,7 @@ module me_scheduler (
     assign release_now[c] = free_now[c] && !reserve_q[c] && !direct[c];
     assign alloc_now[c]   = direct[c] || (free_now[c] && reserve_q[c]);
     assign alloc_entry[c] = direct[c] ? r0_ptr_q : reserve_entry_q[c];
+    assign alloc_block[c]     = direct[c] ? r0_block : reserve_block_q[c];
     assign ctx_alloc[c]   = alloc_now[c];
   end
 
@@ -460,12 +484,13 @@ module me_scheduler (
     end else if (launch) begin
       parity_q <= !parity_q;
       if (take_r0)
-        r0_ptr_q <= r0_ptr_q + 2'd1;
+        r0_ptr_q <= r0_ptr_q + 3'd1;
     end
     if (launch) begin
       rec_r0_q[parity_q]    <= take_r0;
       rec_ctx_q[parity_q]   <= take_r0 ? free_ctx : launch_ctx;
       rec_entry_q[parity_q] <= l_entry;
+      rec_block_q[parity_q]     <= l_block;
       rec_rank_q[parity_q]  <= l_rank;
       rec_ref_q[parity_q]   <= l_ref;
       rec_cx_q[parity_q]    <= l_cx;
@@ -479,7 +504,7 @@ module me_scheduler (
     for (int s = 0; s < 16; s++) begin
       if (search_active && search_slot == 4'(s))
         slot_hold[s] = 1'b1;
-      if (r0_full[r0_ptr_q] && r0_cand_slot == 4'(s))
+      if (r0_full[r0_block] && r0_hit[r0_block] && r0_cand_slot == 4'(s))
         slot_hold[s] = 1'b1;
       for (int c = 0; c < 2; c++)
         if (ready_q[c] && surv_slot[c] == 4'(s))
@@ -547,6 +572,7 @@ module me_scheduler (
         if (alloc_now[c]) begin
           busy_q[c]    <= 1'b1;
           entry_q[c]   <= alloc_entry[c];
+          block_entry_q[c]  <= alloc_block[c];
           r0_done_q[c] <= 1'b0;
           proj_q[c]    <= '0;
           next_q[c]    <= 3'd1;
@@ -563,6 +589,7 @@ module me_scheduler (
         if (reserve_set[c]) begin
           reserve_q[c]       <= 1'b1;
           reserve_entry_q[c] <= r0_ptr_q;
+          reserve_block_q[c]     <= r0_block;
         end
 
       // older context
@@ -648,6 +675,38 @@ module me_scheduler (
     !(res_q && !res_r0_q && res_rank_q <= 3'd4 && busy_q[res_ctx_q] && entry_q[res_ctx_q] == res_entry_q &&
       res_rank_q + 3'd2 > next_q[res_ctx_q]));
 
+  // ENTRY RELEASE
+  // A block leaves its entry once it has nothing left to launch, that is when
+  // its context frees with every rank decided and no survivor waiting. The array reads
+  // the block's rows in the 16 cycles after a launch, so the entry is given
+  // back RELEASE_DELAY cycles later, when the last launch has read them all.
+  // The block's result slot stays taken until its last beat leaves.
+  localparam int RELEASE_DELAY = 20;
+
+  logic [4:0] release_count_q [2];
+  logic [1:0] release_entry_q [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_release
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        release_count_q[c] <= '0;
+      end else if (free_now[c]) begin
+        release_count_q[c] <= 5'(RELEASE_DELAY);
+      end else if (release_count_q[c] != '0) begin
+        release_count_q[c] <= release_count_q[c] - 5'd1;
+      end
+      if (free_now[c])
+        release_entry_q[c] <= block_entry_q[c];
+    end
+
+    assign release_en[c]          = release_count_q[c] == 5'd1;
+    assign release_entry[2*c +: 2] = release_entry_q[c];
+  end
+
+  // A context completes a block at most once in a search, far longer than the delay.
+  release_spaced: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(free_now[0] && release_count_q[0] != '0) && !(free_now[1] && release_count_q[1] != '0));
+
   // PROJECTION REQUEST
   assign proj_valid = res_q && res_r0_q;
   assign proj_mv_x  = {res_vec_x_q[11], res_vec_x_q, 3'd0};
@@ -657,13 +716,13 @@ module me_scheduler (
   // SEED LOOK-UP
   assign look_centre_x = centre_x_q[look_ctx][look_ref - 3'd1];
   assign look_centre_y = centre_y_q[look_ctx][look_ref - 3'd1];
-  assign look_pf_x     = entry_pf_x[13*entry_q[look_ctx] +: 13];
-  assign look_pf_y     = entry_pf_y[13*entry_q[look_ctx] +: 13];
+  assign look_pf_x     = entry_pf_x[13*block_entry_q[look_ctx] +: 13];
+  assign look_pf_y     = entry_pf_y[13*block_entry_q[look_ctx] +: 13];
 
   // RESULT BEATS
   // The fields of both contexts' candidates are registered, and the context that decides
   // picks them behind the registers, so that the late choice drives one register.
-  logic [1:0]  beat_entry_q [2];
+  logic [2:0]  beat_entry_q [2];
   logic [2:0]  beat_index_q [2];
   logic [15:0] beat_cost_q  [2];
   logic [11:0] beat_vec_x_q [2];
@@ -698,7 +757,7 @@ module me_scheduler (
       end
   end
 
-  assign beat_entry    = beat_entry_q[beat_ctx_q];
+  assign beat_tag      = beat_entry_q[beat_ctx_q];
   assign beat_index    = beat_index_q[beat_ctx_q];
   assign beat_cost     = beat_cost_q[beat_ctx_q];
   assign beat_vec_x    = beat_vec_x_q[beat_ctx_q];

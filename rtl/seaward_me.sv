@@ -114,11 +114,15 @@ module seaward_me #(
   );
 
   // BLOCK BUFFER
-  logic [3:0]   entry_desc_valid, entry_rows_valid, entry_last;
+  logic [3:0]   entry_desc_valid, entry_rows_valid;
+  logic [11:0]  entry_tag;
   logic [47:0]  entry_pos_x, entry_pos_y, entry_c0_x, entry_c0_y;
   logic [51:0]  entry_pf_x, entry_pf_y;
-  logic         entry_release;
-  logic [1:0]   entry_release_index;
+  logic [1:0]   entry_release;
+  logic [3:0]   entry_release_index;
+  logic [7:0]   result_room;
+  logic         result_alloc, result_alloc_last;
+  logic [2:0]   result_alloc_tag;
   logic         blk_rd_en, copy_rd_en, copy_rd_grant;
   logic [5:0]   blk_rd_addr, copy_rd_addr;
   logic [127:0] blk_rd_data;
@@ -133,7 +137,7 @@ module seaward_me #(
     .blk_ready        (blk_ready),
     .entry_desc_valid (entry_desc_valid),
     .entry_rows_valid (entry_rows_valid),
-    .entry_last       (entry_last),
+    .entry_tag        (entry_tag),
     .entry_pos_x      (entry_pos_x),
     .entry_pos_y      (entry_pos_y),
     .entry_pf_x       (entry_pf_x),
@@ -142,6 +146,10 @@ module seaward_me #(
     .entry_c0_y       (entry_c0_y),
     .release_en       (entry_release),
     .release_entry    (entry_release_index),
+    .result_room      (result_room),
+    .alloc_en         (result_alloc),
+    .alloc_tag        (result_alloc_tag),
+    .alloc_last       (result_alloc_last),
     .array_rd_en      (blk_rd_en),
     .array_rd_addr    (blk_rd_addr),
     .copy_rd_en       (copy_rd_en),
@@ -343,6 +351,7 @@ module seaward_me #(
     .row_ctx          (row_ctx),
     .row_ref          (row_ref),
     .entry_desc_valid (entry_desc_valid),
+    .entry_tag        (entry_tag),
     .entry_pos_x      (entry_pos_x),
     .entry_pos_y      (entry_pos_y),
     .entry_c0_x       (entry_c0_x),
@@ -376,7 +385,7 @@ module seaward_me #(
 
   // SCHEDULER
   logic        beat_en, beat_searched;
-  logic [1:0]  beat_entry;
+  logic [2:0]  beat_tag;
   logic [2:0]  beat_index, beat_ref;
   logic [15:0] beat_cost;
   logic [11:0] beat_vec_x, beat_vec_y;
@@ -386,6 +395,9 @@ module seaward_me #(
     .reset            (core_reset),
     .margin           (margin),
     .entry_rows_valid (entry_rows_valid),
+    .entry_tag        (entry_tag),
+    .release_en       (entry_release),
+    .release_entry    (entry_release_index),
     .entry_pf_x       (entry_pf_x),
     .entry_pf_y       (entry_pf_y),
     .entry_c0_x       (entry_c0_x),
@@ -448,7 +460,7 @@ module seaward_me #(
     .look_pf_x        (look_pf_x),
     .look_pf_y        (look_pf_y),
     .beat_en          (beat_en),
-    .beat_entry       (beat_entry),
+    .beat_tag         (beat_tag),
     .beat_index       (beat_index),
     .beat_cost        (beat_cost),
     .beat_vec_x       (beat_vec_x),
@@ -466,16 +478,17 @@ module seaward_me #(
     .frame_start   (frame_start),
     .busy          (engine_busy),
     .wr_en         (beat_en),
-    .wr_entry      (beat_entry),
+    .wr_tag        (beat_tag),
     .wr_index      (beat_index),
     .wr_cost       (beat_cost),
     .wr_vec_x      (beat_vec_x),
     .wr_vec_y      (beat_vec_y),
     .wr_ref        (beat_ref),
     .wr_searched   (beat_searched),
-    .entry_last    (entry_last),
-    .release_en    (entry_release),
-    .release_entry (entry_release_index),
+    .alloc_en      (result_alloc),
+    .alloc_tag     (result_alloc_tag),
+    .alloc_last    (result_alloc_last),
+    .room          (result_room),
     .frame_done    (frame_done),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
