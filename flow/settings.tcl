@@ -118,7 +118,7 @@ set clock_wire_layer M5
 set cts_max_skew 30                  ;# ps, the tree and its routing
 set cts_max_slew 60                  ;# ps at the slow corner
 set setup_margin 0                   ;# ps
-set hold_margin 5                    ;# ps, for what extraction adds
+set hold_margin 10                   ;# ps, extraction and chip-level timing
 set scan_enable_port scan_en
 set macro_clock_buffer BUFx12f_ASAP7_75t_L   ;# drives a macro clock pin (25 fF, 50 fF for a register file)
 
