@@ -154,3 +154,67 @@ Second review of the plan
        whatever the stalls.
      - ``backpressure`` (long ``res_ready`` stalls, results checked against the
        untimed model), ``drops``
+
+Block entries and result slots
+------------------------------
+
+Random traffic under the throughput conditions (the stress case's blocks,
+cache at 32 cycles, ``res_ready`` always 1) measured 260.3 cycles per
+searched reference with one result store per block entry. A block with a
+search still running held its entry, and the blocks behind it that dropped
+every reference held theirs until its beats had left, so no new block could
+enter and the array idled about 135 cycles at a time. The change gives each
+block a tag, eight result slots and the lowest free entry, and frees an
+entry once its block has nothing left to launch. The changed plan was read
+from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The stated bound of 256 x 16 / R and the port measurement disagree in
+       random traffic: one or two early reference-0 searches may run before
+       either end of the steady part, so the count of searches is off.
+     - serious
+     - The workload frame repeats a sequence of random blocks, and the steady
+       part spans whole periods, so both ends see the same state.
+     - ``workload`` (FIGURE cycles_per_ref)
+   * - Once its entry is freed, the block's last search could read a
+       descriptor that a new block has overwritten.
+     - serious
+     - The specification states what the search takes with it at launch (tag,
+       reference, rank, window centre, the predicted vector within three
+       cycles) and that the entry is read only in the first 16 cycles.
+     - ``stress``, ``workload`` (blocks offered at every cycle, every beat
+       compared with the model)
+   * - The release delay of 20 cycles was given without its derivation, and
+       at R = 8 the block rows might be read again.
+     - minor
+     - At either R the array reads the 16 block rows in the 16 cycles after a
+       launch. The last rank is decided at most about 20 cycles into the last
+       search, so the entry frees about 40 cycles after the last launch.
+     - every run at R = 16; the R = 8 workload run
+   * - "Eight blocks wait while four more enter" counted twelve blocks.
+     - minor
+     - At most eight blocks are outstanding, at most four in entries.
+     - ``backpressure`` (long ``res_ready`` stalls fill the slots)
+   * - Frame boundaries and a core reset were not covered by the new rules.
+     - minor
+     - Tags run on across frames, the next frame's blocks enter only after
+       its START, which follows DONE, and a core reset frees every entry,
+       slot and release count.
+     - ``interleave`` (frames in turn), ``core_reset``
+   * - A slot could send a stale beat of the block that used its tag before.
+     - question
+     - Each beat has a present flag, cleared when the beat is taken.
+     - ``backpressure``, ``stress``
+   * - The window slots may not cover a released block's last search beside
+       two new contexts.
+     - question
+     - That case needs 12 projected windows, two reference-0 windows and the
+       running search's, 15 of the 16 slots.
+     - ``stress``, ``slowcache``

@@ -159,34 +159,58 @@ seeds, ranking and block best, and a search starts only when the result unit
 has room for its beat, so the array never stops inside a search. The order
 of searches changes no result.
 
-Blocks are numbered modulo 8 as they enter (the block tag). A block holds one
+Blocks are numbered modulo 8 as they enter (the block tag). The count
+starts at 0 after a core reset and runs on across frames. A block holds one
 of the four block entries for its rows and descriptor, and the result slot of
 its tag for its seven beats:
 
 - a new block takes the lowest free entry, and it is accepted only when an
   entry and its result slot are both free;
-- a block gives its entry back once it has nothing left to launch (every rank
-  decided and no survivor waiting), 20 cycles after that point, by which time
-  its last search has read all 16 block rows;
+- a block gives its entry back 20 cycles after it has nothing left to launch,
+  that is once every rank is decided and no survivor waits;
 - the result slot is freed when the block's last beat is taken.
 
-So up to eight blocks can wait for their beats to leave while four new
-blocks enter behind them. Reference-0 searches and window requests still go
-in block order.
+At most eight blocks are therefore outstanding, at most four of them in
+entries. A block's slot holds room for all seven beats, so a search always
+has room for its beat. Slots free in block order and need nothing but
+searches to end, so the scheme cannot deadlock. Each beat has its own
+present flag, set when the beat is written and cleared when it is taken, so a
+slot never sends a beat of the block that used the tag before.
+
+The entry can go before the block's last search ends, because that search
+needs nothing from it after its first 16 cycles. At either R the array reads
+the 16 block rows in the 16 cycles after a launch (at R = 8 each array row
+keeps its two block rows in registers), and the predicted vector is copied
+into the search's cost parameters within three cycles. The search's tag,
+reference, rank and window centre travel with it, its window slot stays held
+until it ends, and its result goes to the slot of its tag. The last rank is
+decided at most about 20 cycles into the last search, so the entry is free
+about 40 cycles after the last launch, well before that search ends. Note
+that the released block's last search holds one window slot while its
+context may already hold a new block, which gives at most 12 projected
+windows, two reference-0 windows and that one, 15 of the 16 slots.
+
+Reference-0 searches and window requests still go in block order. The next
+one is found by comparing the tags of the four entries with the next tag in
+order. A frame's blocks enter only after its START, and DONE follows the
+last beat of the frame before, so no search of one frame overlaps the next
+frame's configuration. A core reset frees every entry and slot and clears
+the release counts.
 
 The throughput figure is measured at the ports over the steady part of a long
-frame: the cycles between the first and the last result beat of that part,
-divided by the number of references searched in it. The cache returns each
-row of a window on consecutive cycles, the first 32 cycles after the request
-is accepted, and mode decision takes every result beat at once. Under those
-conditions the figure is at most 256 x 16 / R.
+frame: the cycles between the first result beats of the first block of that
+part and of the block after it, divided by the number of references searched
+in its blocks. The block source offers a block whenever ``blk_ready`` allows,
+the cache returns each row of a window on consecutive cycles, the first 32
+cycles after the request is accepted, and mode decision takes every result
+beat at once. Under those conditions the figure is at most 256 x 16 / R.
 
-Note that a block's first beat leaves when the block before it is complete,
-and by then one or two later reference-0 searches may already have run. In
-random traffic the number of such searches differs between the two ends of
-the steady part, so the figure can be off by up to two searches' worth. Where
-the frame repeats a sequence of blocks and the steady part spans whole
-periods, both ends see the same state and the figure is exact.
+A block's first beat leaves when the block before it is complete, and by
+then one or two later reference-0 searches may already have run. Where the
+number of such searches differs between the two ends, the figure is off by
+that many searches. We therefore measure on a frame that repeats a sequence
+of random blocks, over whole periods in the middle of the frame, so that both
+ends see the same state of the schedule.
 
 Critical chain
 ~~~~~~~~~~~~~~
@@ -224,19 +248,6 @@ may be searched next:
 - the projected windows 1 to 5 of a block may share pairs, but window 6 and
   reference-0 windows do not share a pair with a window of a block whose
   rank 1 is still open.
-
-Block entries
-~~~~~~~~~~~~~
-
-With one result store per block entry, entries were taken in turn and freed
-by a block's last beat. When a block still had a search running and the two
-or three blocks behind it dropped every reference, all four entries held
-blocks whose beats waited for the first block's, no new block could enter,
-and the array idled for about 135 cycles until that search ended. Random
-traffic (the stress case run at full rate) measured 260.3 cycles per searched
-reference. With entries released at a block's last launch, eight result
-slots and the lowest free entry taken, the same traffic runs with no idle
-array cycle between the steady part's first and last beats.
 
 Array and data flow
 -------------------

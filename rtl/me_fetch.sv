@@ -124,19 +124,27 @@ module me_fetch (
   logic [1:0] r0_state_q [4];
   logic [3:0] r0_slot_q  [4];
   logic [2:0] r0_next_tag_q;
+  logic [3:0] r0_next_hit_q, next_hit_now, next_hit_after;
   logic [1:0] r0_next_q;
   logic       r0_next_found;
   logic [2:0] r0_ahead;
 
+  // The match is registered, for the tag now and the one after it, so that it
+  // sees a descriptor a cycle late.
+  always_comb
+    for (int e = 0; e < 4; e++) begin
+      next_hit_now[e]   = entry_desc_valid[e] && entry_tag[3*e +: 3] == r0_next_tag_q;
+      next_hit_after[e] = entry_desc_valid[e] && entry_tag[3*e +: 3] == r0_next_tag_q + 3'd1;
+    end
+
   always_comb begin
-    r0_next_q     = '0;
-    r0_next_found = 1'b0;
+    r0_next_q = '0;
     for (int e = 0; e < 4; e++)
-      if (entry_desc_valid[e] && entry_tag[3*e +: 3] == r0_next_tag_q) begin
-        r0_next_q     = 2'(e);
-        r0_next_found = 1'b1;
-      end
+      if (r0_next_hit_q[e])
+        r0_next_q = 2'(e);
   end
+
+  assign r0_next_found = r0_next_hit_q != '0;
 
   always_comb begin
     r0_ahead = '0;
@@ -304,7 +312,9 @@ module me_fetch (
       for (int e = 0; e < 4; e++)
         r0_state_q[e] <= '0;
       r0_next_tag_q <= '0;
+      r0_next_hit_q <= '0;
     end else begin
+      r0_next_hit_q <= issue_r0 ? next_hit_after : next_hit_now;
       for (int c = 0; c < 2; c++)
         if (ctx_alloc[c])
           for (int k = 0; k < 6; k++)

@@ -348,7 +348,7 @@ module me_scheduler (
   logic        any_free;
   logic        closing_free;
   logic [2:0]  r0_ptr_q;
-  logic [3:0]  r0_hit;
+  logic [3:0]  r0_hit_q, hit_now, hit_next;
   logic [1:0]  r0_block;
   logic [3:0]  r0_cand_slot;
   logic [3:0]  r0_ok;
@@ -361,18 +361,30 @@ module me_scheduler (
   assign closing_free = (closing_q[0] && !reserve_q[0]) || (closing_q[1] && !reserve_q[1]);
   assign any_free     = !busy_q[0] || !busy_q[1] || closing_free;
   assign free_ctx     = (!busy_q[0] || !busy_q[1]) ? busy_q[0] : !(closing_q[0] && !reserve_q[0]);
-  // The next reference-0 search is the oldest block's, found by its tag.
+  // The next reference-0 search is the oldest block's, found by its tag. The
+  // match is registered, for the tag now and the one after it, to keep the
+  // compare off the launch path. It sees a block's rows a cycle late.
+  always_comb
+    for (int e = 0; e < 4; e++) begin
+      hit_now[e]  = entry_rows_valid[e] && entry_tag[3*e +: 3] == r0_ptr_q;
+      hit_next[e] = entry_rows_valid[e] && entry_tag[3*e +: 3] == r0_ptr_q + 3'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (reset)
+      r0_hit_q <= '0;
+    else
+      r0_hit_q <= take_r0 ? hit_next : hit_now;
+
   always_comb begin
     r0_block = '0;
-    for (int e = 0; e < 4; e++) begin
-      r0_hit[e] = entry_rows_valid[e] && entry_tag[3*e +: 3] == r0_ptr_q;
-      if (r0_hit[e])
+    for (int e = 0; e < 4; e++)
+      if (r0_hit_q[e])
         r0_block = 2'(e);
-    end
   end
 
   assign r0_cand_slot = r0_slot[4*r0_block +: 4];
-  assign r0_can       = (r0_hit & r0_ok) != '0;
+  assign r0_can       = (r0_hit_q & r0_ok) != '0;
 
   for (genvar e = 0; e < 4; e++) begin : g_r0_ok
     assign r0_ok[e] = entry_rows_valid[e] && r0_full[e] && !slot_filling[r0_slot[4*e +: 4] ^ 4'd1];
@@ -504,7 +516,7 @@ module me_scheduler (
     for (int s = 0; s < 16; s++) begin
       if (search_active && search_slot == 4'(s))
         slot_hold[s] = 1'b1;
-      if (r0_full[r0_block] && r0_hit[r0_block] && r0_cand_slot == 4'(s))
+      if (r0_full[r0_block] && r0_hit_q[r0_block] && r0_cand_slot == 4'(s))
         slot_hold[s] = 1'b1;
       for (int c = 0; c < 2; c++)
         if (ready_q[c] && surv_slot[c] == 4'(s))
