@@ -207,7 +207,8 @@ from the requirements and the plan alone.
      - Tags run on across frames, the next frame's blocks enter only after
        its START, which follows DONE, and a core reset frees every entry,
        slot and release count.
-     - ``interleave`` (frames in turn), ``core_reset``
+     - ``projection`` (three frames in turn), ``core_reset`` (a reset in
+       mid-traffic, then the frame again)
    * - A slot could send a stale beat of the block that used its tag before.
      - question
      - Each beat has a present flag, cleared when the beat is taken.
