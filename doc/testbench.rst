@@ -99,7 +99,7 @@ Runs
 ============= ======================== ================================================ =========================================
 run           cases                    what it checks beyond the above                  rule or finding covered
 ============= ======================== ================================================ =========================================
-workload      workload (60 blocks)     cycles per searched reference in the steady      throughput, window-row hand-over,
+workload      workload (128 blocks)    cycles per searched reference in the steady      throughput, window-row hand-over,
                                        part, at most 256                                late drop decision
 backpressure  workload                 results and handshakes under long result         interleaved blocks (held beats),
                                        stalls                                           results independent of timing

@@ -18,7 +18,7 @@ module seaward_me_tb;
   localparam int CONFIG_REGS = 73;  // LAMBDA, MARGIN, DIST0..6, COST0..63
 
   // LIMITS
-  localparam int  MAX_BLOCKS     = 64;
+  localparam int  MAX_BLOCKS     = 128;
   localparam real APB_PERIOD     = 5.0;
   localparam real APB_SKEW       = 0.5;
   localparam int  RESULT_TIMEOUT = 40000;    // core cycles without a result beat
