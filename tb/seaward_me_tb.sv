@@ -8,6 +8,7 @@ module seaward_me_tb;
   localparam logic [11:0] LAMBDA = 12'h008;
   localparam logic [11:0] MARGIN = 12'h00C;
   localparam logic [11:0] DIST0  = 12'h010;
+  localparam logic [11:0] PARAMS = 12'h02C;
   localparam logic [11:0] COST0  = 12'h100;
 
   localparam logic [31:0] BUSY       = 32'h1;
@@ -780,13 +781,27 @@ module seaward_me_tb;
     return 1;
   endfunction
 
+  // The build's array rows, from PARAMS
+  task automatic read_array_rows(output int rows);
+    logic [31:0] data;
+    apb_read(PARAMS, data);
+    rows = int'(data);
+    if (data !== 16 && data !== 8) fail($sformatf("PARAMS reads %h, expected 16 or 8 array rows", data));
+  endtask
+
   // The steady part leaves out the first and last four blocks.
   task automatic report_throughput(bit figures = 1);
     int     first;
     int     last;
     int     references;
+    int     rows;
+    int     judged_rows;
     longint cycles;
     real    per_reference;
+    real    limit;
+    read_array_rows(rows);
+    judged_rows = rows == 8 ? 8 : 16;
+    limit = 256.0 * 16 / judged_rows;
     first = 4;
     last  = block_count - 4;
     references = 0;
@@ -800,10 +815,11 @@ module seaward_me_tb;
     $display("[%t] steady part: blocks %0d to %0d, %0d cycles, %0d searches", $realtime, first, last - 1, cycles, references);
     if (figures) begin
       $display("FIGURE cycles_per_ref %0.1f", per_reference);
-      $display("FIGURE array_rows 16");
+      $display("FIGURE array_rows %0d", rows);
     end
-    if (per_reference > 256.0)
-      fail($sformatf("case %s: %0.1f cycles per searched reference, above 256 at 16 array rows", case_name, per_reference));
+    if (per_reference > limit)
+      fail($sformatf("case %s: %0.1f cycles per searched reference, above %0.0f at %0d array rows",
+                     case_name, per_reference, limit, judged_rows));
   endtask
 
   // START OF A RUN
