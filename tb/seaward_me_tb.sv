@@ -848,11 +848,19 @@ module seaward_me_tb;
   task automatic run_apb();
     logic [31:0] status;
     logic [31:0] written [CONFIG_REGS];
-    logic [11:0] unmapped [10] = '{12'h02C, 12'h040, 12'h0FC, 12'h200, 12'h208, 12'h300, 12'h42C, 12'h800, 12'h908, 12'hFFC};
+    int          rows;
+    logic [11:0] unmapped [10] = '{12'h030, 12'h040, 12'h0FC, 12'h200, 12'h208, 12'h300, 12'h42C, 12'h800, 12'h908, 12'hFFC};
 
     // reset values
     expect_read(CTRL, 0, "CTRL");
     for (int i = 1; i < CONFIG_REGS; i++) expect_read(config_addr(i), 0, "reset value");
+
+    // PARAMS is read-only, and a write to it ends without apb_pslverr
+    read_array_rows(rows);
+    apb_write(PARAMS, 32'h0);
+    expect_read(PARAMS, rows, "PARAMS after writing 0");
+    apb_write(PARAMS, 32'hFFFF_FFFF);
+    expect_read(PARAMS, rows, "PARAMS after writing FFFFFFFF");
 
     // every register reads back
     for (int i = 0; i < CONFIG_REGS; i++) begin
@@ -870,6 +878,7 @@ module seaward_me_tb;
     foreach (unmapped[i]) expect_unmapped(unmapped[i]);
     for (int i = 0; i < CONFIG_REGS; i++)
       expect_read(config_addr(i), written[i] & config_mask(i), "after accesses to unmapped addresses");
+    expect_read(PARAMS, rows, "PARAMS after every register was written");
 
     // CTRL with bit 0 clear, and the read-only STATUS bits
     apb_write(CTRL, 32'hFFFF_FFFE);
