@@ -2,10 +2,11 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tb/run_bench.sh [--sim NAME] [--list FILE] [--period NS] [RUN ...]" >&2
+  echo "usage: tb/run_bench.sh [--sim NAME] [--list FILE] [--period NS] [--rows N] [RUN ...]" >&2
   echo "  --sim NAME    simulator, verilator (default) or one described by tools/bench_NAME.sh" >&2
   echo "  --list FILE   file list (default tb/bench.f)" >&2
   echo "  --period NS   core_clk period (default 0.667)" >&2
+  echo "  --rows N      array rows of the design, 16 (default) or 8" >&2
   exit 2
 }
 
@@ -15,12 +16,14 @@ export TMPDIR=/tmp
 sim=verilator
 list=tb/bench.f
 period=0.667
+rows=16
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --sim) [ $# -ge 2 ] || usage; sim=$2; shift 2 ;;
     --list) [ $# -ge 2 ] || usage; list=$2; shift 2 ;;
     --period) [ $# -ge 2 ] || usage; period=$2; shift 2 ;;
+    --rows) [ $# -ge 2 ] || usage; rows=$2; shift 2 ;;
     -*) usage ;;
     *) runs+=("$1"); shift ;;
   esac
@@ -29,14 +32,32 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload backpressure slowcache ties projection drops interleave stress apb core_reset apb_reset schedule)
 fi
 
-out=build/bench/$sim
-mkdir -p "$out"
-
 give_up() {
   echo "$1"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 }
+
+out=build/bench/$sim
+case $rows in
+  16) ;;
+  8) out=build/bench/$sim-rows$rows ;;
+  *) usage ;;
+esac
+mkdir -p "$out"
+
+# ARRAY ROWS
+# The bench never sets a parameter of the design, so another row count is built from a copy
+# of the top level whose default is changed, named in a file list of its own.
+if [ "$rows" != 16 ]; then
+  top=rtl/seaward_me.sv
+  [ "$(grep -c -x '  parameter int ARRAY_ROWS = 16' "$top")" = 1 ] ||
+    give_up "$top does not declare ARRAY_ROWS = 16 on a line of its own"
+  [ "$(grep -c -x "$top" "$list")" = 1 ] || give_up "$list does not name $top"
+  sed "s/^  parameter int ARRAY_ROWS = 16\$/  parameter int ARRAY_ROWS = $rows/" "$top" > "$out/seaward_me.sv"
+  sed "s#^$top\$#$out/seaward_me.sv#" "$list" > "$out/bench.f"
+  list=$out/bench.f
+fi
 
 # BUILD
 if [ "$sim" = verilator ]; then
