@@ -119,9 +119,10 @@ is accepted and the other rows on consecutive cycles, ``wreq_ready`` is 1
 when a request is offered, and mode decision takes every result beat at
 once. The chain that this latency sets has 1 cycle of margin, as the
 specification derives under Schedule and throughput. In the workload
-run a latency of 33 cycles costs nothing, and 34 cycles costs 2 cycles once
-in the frame. A slower or gapped cache gives the same results at a lower
-throughput, which the slowcache run checks at 60 to 100 cycles.
+run on the case of commit 7e7ee2d a latency of 33 cycles cost nothing, and
+34 cycles cost 2 cycles once in the frame. A slower or gapped cache gives
+the same results at a lower throughput, which the slowcache run checks at
+60 to 100 cycles.
 
 Scan
 ----

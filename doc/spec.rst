@@ -166,9 +166,14 @@ row of a window on consecutive cycles, the first 32 cycles after the request
 is accepted, and mode decision takes every result beat at once. Under those
 conditions the figure is at most 256 x 16 / R.
 
-At R = 16 the workload run of the testbench measures 256.0 cycles per
-searched reference (53,494 cycles for 209 searches in the steady part), so
-the array has no idle cycle there. At R = 8 it measures 512.0.
+On the workload case of commit 7e7ee2d, whose blocks were placed to keep
+the array busy, the workload run of the testbench measured 256.0 cycles per
+searched reference at R = 16 (53,494 cycles for 209 searches in the steady
+part) and 512.0 at R = 8. The workload case is now a frame of random
+traffic, and on it the run measures 256.3 at R = 16 and 512.3 at R = 8
+(``tb/run_bench.sh workload`` and ``tb/run_bench.sh --rows 8 workload`` at
+commit ff6ed4e), above the bound by about one stall of the known limit
+below.
 
 Critical chain
 ~~~~~~~~~~~~~~
@@ -194,12 +199,12 @@ launch, one cycle ahead of need                                  251
 ================================================================ =======
 
 The fetch reads the projection outputs directly, without a register of its
-own. The chain has 1 cycle of margin. In the workload run a latency of 33 still
-leaves no gap, and a latency of 34 loses 2 cycles once. To keep the chain
-free, the fetch holds back a reference-0 window request whose rows would
-still be on the port when a block's projected rows are due, and it places
-windows so that a filling window rarely shares a macro with a window that
-may be searched next:
+own. The chain has 1 cycle of margin. In the workload run on the case of
+commit 7e7ee2d a latency of 33 still left no gap, and a latency of 34 lost 2
+cycles once. To keep the chain free, the fetch holds back a reference-0
+window request whose rows would still be on the port when a block's
+projected rows are due, and it places windows so that a filling window
+rarely shares a macro with a window that may be searched next:
 
 - a pair whose other window is settled comes first, then an empty pair, then
   any slot that the rules of the window slots allow;
@@ -214,9 +219,10 @@ The four block entries can stall the array. When a block still has a search
 running and the two or three blocks behind it drop every reference, all four
 entries hold blocks whose beats wait for the first block's, no new block can
 enter, and the array idles for about 135 cycles until that search ends. In
-random traffic we saw this in about one block in 40. The workload run does
-not show it. Removing it would take result storage for more than four
-blocks and an entry released at its block's last launch.
+random traffic we saw this in about one block in 40. The workload run, whose
+case is random traffic since commit 42ef888, shows it. Removing it would
+take result storage for more than four blocks and an entry released at its
+block's last launch.
 
 Array and data flow
 -------------------
@@ -352,10 +358,11 @@ cycle. With STEPS = 16 / R, the token of candidate k arrives in cycle
 ``STEPS k + 20`` and the best registers hold the result from
 ``STEPS k + 21``.
 
-Both tables were checked by the testbench on the RTL. At R = 16 every run
-passes in Verilator and in the four-state simulator. At R = 8 every result
-matches in Verilator, and only the workload run fails, on its own
-throughput check, which assumes 16 rows.
+Both tables were checked by the testbench on the RTL. At commit ff6ed4e
+every result matches in Verilator and in the four-state simulator at R = 16
+and at R = 8 (``tb/run_bench.sh`` and ``tb/run_bench.sh --rows 8``), and
+only the workload run fails, on its throughput bound of 256 x 16 / R,
+because of the known limit.
 
 Window slots
 ------------

@@ -51,6 +51,12 @@ schedule       32, then 56 to 70       every cycle, with pauses     always 1    
 others         32                      every cycle                  always 1               every cycle
 ============== ======================= ============================ ====================== ==================
 
+The workload run keeps the conditions of the throughput rule in the
+specification: a 32-cycle cache that returns the rows of a window on
+consecutive cycles, ``wreq_ready`` and ``res_ready`` at 1 and a block beat
+offered in every cycle. The backpressure and slowcache runs stream the same
+case with slower ports and judge its results only.
+
 In two resets of the core_reset run ``wreq_ready`` is held at 0 from START
 until the reset, so that a window request waits when the pin falls. In the
 schedule run the rows of every reference-6 window can pause after row 23
@@ -100,7 +106,8 @@ Runs
 run           cases                    what it checks beyond the above                  rule or finding covered
 ============= ======================== ================================================ =========================================
 workload      workload (128 blocks)    cycles per searched reference in the steady      throughput, window-row hand-over,
-                                       part, at most 256                                late drop decision
+                                       part, at most 256 x 16 / R with R read from      late drop decision
+                                       PARAMS, which must read 16 or 8
 backpressure  workload                 results and handshakes under long result         interleaved blocks (held beats),
                                        stalls                                           results independent of timing
 slowcache     workload                 results with a slow, gapped cache                late seeds with a slow cache
@@ -116,7 +123,9 @@ stress        stress (60 blocks)       results with random latency and bursts on
 apb           short                    register map, read back, W1C, unmapped           register map, START refused while
                                        addresses, START while BUSY and while            busy or in engine reset
                                        CORE_RESET, configuration written during a
-                                       frame, CTRL with other bits set
+                                       frame, CTRL with other bits set, PARAMS
+                                       reads 16 or 8 and ignores writes without
+                                       ``apb_pslverr``
 core_reset    short                    engine reset in mid-traffic, right after the     reset of one domain alone, handshake
                                        frame's last beat, as a one-cycle pulse, while   outputs gated by reset, reset bypass in
                                        a block beat and a request are offered, and the  test_mode
@@ -127,10 +136,11 @@ apb_reset     short                    APB reset alone in mid-frame: results, BU
                                        no false start; APB reset while idle and in
                                        test_mode
 schedule      drops, projection        40 blocks without a survivor back to back at     throughput, seed rows ahead of a
-                                       most 256 cycles per searched reference; rows     complete window, decisions of two
-                                       24 to 31 of reference-6 windows held back 200    blocks in one cycle
-                                       to 400 cycles; drops blocks 0 to 3 at every
-                                       latency from 56 to 70 cycles
+                                       most 256 x 16 / R cycles per searched            complete window, decisions of two
+                                       reference; rows 24 to 31 of reference-6          blocks in one cycle
+                                       windows held back 200 to 400 cycles; drops
+                                       blocks 0 to 3 at every latency from 56 to 70
+                                       cycles
 ============= ======================== ================================================ =========================================
 
 The schedule run builds its first and last frames from blocks of a case. A
@@ -145,9 +155,9 @@ could change a result or cost time:
   the fetch must bring in seven windows a block, the six projected ones
   included, in 256 cycles. The frame meets the conditions of the throughput
   rule, and no block has a survivor search for the known stall of the four
-  block entries to wait on, so the bound of 256 cycles per searched
-  reference applies. It is measured as in the workload run, with no
-  ``FIGURE`` lines.
+  block entries to wait on, so the bound of 256 x 16 / R cycles per
+  searched reference applies. It is measured as in the workload run, with
+  no ``FIGURE`` lines.
 - The seed unit takes rows 8 to 23 of a projected window, so rank 1 can be
   known while rows 24 to 30 of the sixth window are still to come. Holding
   those rows back for 200 to 400 cycles leaves the array idle with a decided
@@ -163,19 +173,44 @@ could change a result or cost time:
 Throughput
 ----------
 
+The workload case is one frame of 128 blocks drawn as random traffic (see
+the model's notes on the cases), so it holds the mix of survivor searches
+and blocks without a survivor that an encoder sends, and with it the stall
+of the four block entries that the specification gives as a known limit.
+
 The workload run measures the cycles between the first result beat of block
 4 and the first result beat of block NB - 4, and divides them by the number
 of searched references in blocks 4 to NB - 5 (the ``searched`` bit of their
-beats). It prints ``FIGURE cycles_per_ref`` with one decimal and
-``FIGURE array_rows 16``, and fails above 256 x 16 / 16 = 256 cycles.
+beats). It then reads R from PARAMS over APB. It prints
+``FIGURE cycles_per_ref`` with one decimal and ``FIGURE array_rows R`` with
+the value read, and fails above 256 x 16 / R cycles. It also fails if
+PARAMS reads anything but 16 or 8, and then judges the figure at 16 rows.
 
 The ends of this window are result beats, which leave in block order and
 can wait behind the previous block's beats, so they do not fall on search
 boundaries. The figure can therefore differ from the array's own rate by a
-fraction of a search over the window (about 0.1 cycle per reference on the
-workload case). The span from the first to the last result beat of the
-whole frame gives a second estimate, which ``+trace`` makes easy to
-take.
+fraction of a search over the window. The span from the first to the last
+result beat of the whole frame gives a second estimate, which ``+trace``
+makes easy to take.
+
+Both row counts were run at commit ff6ed4e, the second with the design
+built at 8 rows as described under Running. Verilator and the four-state
+simulator set up in ``tools/`` printed the same lines:
+
+===== ====================================== ========================= ==================== ==========
+rows  command                                printed                   steady part          result
+===== ====================================== ========================= ==================== ==========
+16    ``tb/run_bench.sh workload``           ``cycles_per_ref 256.3``, 122,757 cycles for   FAIL,
+                                             ``array_rows 16``         479 searches         above 256
+8     ``tb/run_bench.sh --rows 8 workload``  ``cycles_per_ref 512.3``, 245,380 cycles for   FAIL,
+                                             ``array_rows 8``          479 searches         above 512
+===== ====================================== ========================= ==================== ==========
+
+The steady parts are 133 and 132 cycles longer than 256 x 16 / R cycles a
+search, about the length of one stall of the four block entries (about 135
+cycles in the specification). Every result beat matched in these runs. At
+both row counts the other eleven runs pass in both simulators, the schedule
+run at 256.0 and 512.0 cycles per searched reference.
 
 Resets
 ------
@@ -231,18 +266,28 @@ run and a final count. It exits non-zero if any run fails.
    tb/run_bench.sh                       # all runs
    tb/run_bench.sh core_reset apb_reset  # some runs
    tb/run_bench.sh --period 0.7          # another core_clk period
+   tb/run_bench.sh --rows 8 workload     # the design built at 8 array rows
    tb/run_bench.sh --sim NAME            # the simulator set up in tools/
 
-Logs are kept in ``build/bench/SIM/RUN.log``. A run can also be started by
-hand with ``+test=NAME``, ``+seed=N`` for another random sequence,
+The bench instantiates seaward_me with its defaults and never reaches
+inside it, so ``--rows 8`` builds the design from a copy of
+``rtl/seaward_me.sv`` whose default ``ARRAY_ROWS`` is 8. The script writes
+that copy and a file list that names it to ``build/bench/SIM-rows8`` and
+builds there, and it stops if the top level does not declare
+``ARRAY_ROWS = 16`` on a line of its own.
+
+Logs are kept in ``build/bench/SIM/RUN.log``, or in
+``build/bench/SIM-rows8/RUN.log`` with ``--rows 8``. A run can also be
+started by hand with ``+test=NAME``, ``+seed=N`` for another random sequence,
 ``+cases=DIR`` for another case folder and ``+trace`` to print every block
 descriptor, window request and result beat. ``tb/bench.f`` lists the RTL,
 the macro and cell models and the bench, in that order, and must be updated
 when an RTL file is added. A simulator other than Verilator is described by
 ``tools/bench_NAME.sh``, which defines ``sim_build`` and ``sim_run``.
 
-All twelve runs take about 9 s of CPU time together in Verilator (the
-schedule run about 2 s), and the build about 40 s.
+All twelve runs take about 14 s together in Verilator at commit ff6ed4e
+(workload, backpressure, slowcache and schedule 2 to 3 s each), and the
+build about 40 s.
 
 What is not checked
 -------------------
@@ -251,6 +296,9 @@ What is not checked
   from the ports, so the rule that the event wins is not exercised.
 - The window requests are checked for count and reference index, not for
   position. A wrong position shows up as wrong results.
+- The default bench builds the design at 16 array rows only. The 8-row
+  build is run by hand with ``--rows 8``, and PARAMS is checked for 16 or 8
+  and through the throughput bound, not against the parameter itself.
 - Scan ports are held at 0, and ``test_mode`` is 1 only around the two
   resets given in that mode.
 - The window slot that a request fills and the moment at which a

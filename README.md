@@ -21,7 +21,7 @@ dc2ca39, flow of d8297b7); the records give the reports behind them.
 | core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off slack passes in func and shift at SS, TT and FF; flow +15.1 ps setup at SS | met |
 | hold at FF | slack >= 0 | flow +5.4 ps; sign-off passes | met |
 | `running_best` group at SS | slack >= 0, no exception | +105.9 ps on the routed layout, no exception touches it (own check) | met |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 (bench workload) | met, no margin |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.3 at R = 16, 512.3 at R = 8 (bench workload on random traffic, commit ff6ed4e) | not met: the stall of the four block entries (specification, Known limit) |
 | IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
 | power | -- | 143.6 mW on the workload at 667 ps (estimate: the SRAM views are typical only) | -- |
 | SLVT share | <= 28% of cells | 2.4% of 80,574 cells (own check) | met |
