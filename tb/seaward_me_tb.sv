@@ -8,6 +8,7 @@ module seaward_me_tb;
   localparam logic [11:0] LAMBDA = 12'h008;
   localparam logic [11:0] MARGIN = 12'h00C;
   localparam logic [11:0] DIST0  = 12'h010;
+  localparam logic [11:0] PARAMS = 12'h02C;
   localparam logic [11:0] COST0  = 12'h100;
 
   localparam logic [31:0] BUSY       = 32'h1;
@@ -18,7 +19,7 @@ module seaward_me_tb;
   localparam int CONFIG_REGS = 73;  // LAMBDA, MARGIN, DIST0..6, COST0..63
 
   // LIMITS
-  localparam int  MAX_BLOCKS     = 64;
+  localparam int  MAX_BLOCKS     = 128;
   localparam real APB_PERIOD     = 5.0;
   localparam real APB_SKEW       = 0.5;
   localparam int  RESULT_TIMEOUT = 40000;    // core cycles without a result beat
@@ -780,13 +781,27 @@ module seaward_me_tb;
     return 1;
   endfunction
 
+  // The build's array rows, from PARAMS
+  task automatic read_array_rows(output int rows);
+    logic [31:0] data;
+    apb_read(PARAMS, data);
+    rows = int'(data);
+    if (data !== 16 && data !== 8) fail($sformatf("PARAMS reads %h, expected 16 or 8 array rows", data));
+  endtask
+
   // The steady part leaves out the first and last four blocks.
   task automatic report_throughput(bit figures = 1);
     int     first;
     int     last;
     int     references;
+    int     rows;
+    int     judged_rows;
     longint cycles;
     real    per_reference;
+    real    limit;
+    read_array_rows(rows);
+    judged_rows = rows == 8 ? 8 : 16;
+    limit = 256.0 * 16 / judged_rows;
     first = 4;
     last  = block_count - 4;
     references = 0;
@@ -800,10 +815,11 @@ module seaward_me_tb;
     $display("[%t] steady part: blocks %0d to %0d, %0d cycles, %0d searches", $realtime, first, last - 1, cycles, references);
     if (figures) begin
       $display("FIGURE cycles_per_ref %0.1f", per_reference);
-      $display("FIGURE array_rows 16");
+      $display("FIGURE array_rows %0d", rows);
     end
-    if (per_reference > 256.0)
-      fail($sformatf("case %s: %0.1f cycles per searched reference, above 256 at 16 array rows", case_name, per_reference));
+    if (per_reference > limit)
+      fail($sformatf("case %s: %0.1f cycles per searched reference, above %0.0f at %0d array rows",
+                     case_name, per_reference, limit, judged_rows));
   endtask
 
   // START OF A RUN
@@ -832,11 +848,19 @@ module seaward_me_tb;
   task automatic run_apb();
     logic [31:0] status;
     logic [31:0] written [CONFIG_REGS];
-    logic [11:0] unmapped [10] = '{12'h02C, 12'h040, 12'h0FC, 12'h200, 12'h208, 12'h300, 12'h42C, 12'h800, 12'h908, 12'hFFC};
+    int          rows;
+    logic [11:0] unmapped [10] = '{12'h030, 12'h040, 12'h0FC, 12'h200, 12'h208, 12'h300, 12'h42C, 12'h800, 12'h908, 12'hFFC};
 
     // reset values
     expect_read(CTRL, 0, "CTRL");
     for (int i = 1; i < CONFIG_REGS; i++) expect_read(config_addr(i), 0, "reset value");
+
+    // PARAMS is read-only, and a write to it ends without apb_pslverr
+    read_array_rows(rows);
+    apb_write(PARAMS, 32'h0);
+    expect_read(PARAMS, rows, "PARAMS after writing 0");
+    apb_write(PARAMS, 32'hFFFF_FFFF);
+    expect_read(PARAMS, rows, "PARAMS after writing FFFFFFFF");
 
     // every register reads back
     for (int i = 0; i < CONFIG_REGS; i++) begin
@@ -854,6 +878,7 @@ module seaward_me_tb;
     foreach (unmapped[i]) expect_unmapped(unmapped[i]);
     for (int i = 0; i < CONFIG_REGS; i++)
       expect_read(config_addr(i), written[i] & config_mask(i), "after accesses to unmapped addresses");
+    expect_read(PARAMS, rows, "PARAMS after every register was written");
 
     // CTRL with bit 0 clear, and the read-only STATUS bits
     apb_write(CTRL, 32'hFFFF_FFFE);
