@@ -639,7 +639,19 @@ die                              167.454 x 234.630 um            167.886 x 235.1
 The RTL is frozen at commit dc2ca39, and the outline with it: the floorplan
 script now holds the core of 163.566 x 230.850 um and only reports how far
 a later netlist moves from 62%. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. These were made:
+
+- the test-mode bypass of the reset synchronizers is built from kit cells,
+  because sign-off's crossing check followed the raw resets through the
+  merged bypass logic in func;
+- the PARAMS register, so that the bench reads R and prints it;
+- tagged block entries and eight result slots, because random traffic ran
+  at 260.3 cycles per searched reference;
+- the reference-0 tag match is registered, because synthesis estimated 2 ps
+  of slack with the compare on the launch path.
+
+With them the netlist has 11,126.1 um2 of cells before the scan swap, 63.7%
+of the frozen core with the macros.
 
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
