@@ -206,7 +206,8 @@ cycles after the request is accepted, and mode decision takes every result
 beat at once. Under those conditions the figure is at most 256 x 16 / R.
 
 A block's first beat leaves when the block before it is complete, and by
-then one or two later reference-0 searches may already have run. Where the
+then later reference-0 searches may already have run (four in one random
+frame, after a run of blocks without a survivor). Where the
 number of such searches differs between the two ends, the figure is off by
 that many searches. We therefore measure on a frame that repeats a sequence
 of random blocks, over whole periods in the middle of the frame, so that both
@@ -383,10 +384,10 @@ cycle. With STEPS = 16 / R, the token of candidate k arrives in cycle
 ``STEPS k + 20`` and the best registers hold the result from
 ``STEPS k + 21``.
 
-Both tables were checked by the testbench on the RTL. At R = 16 every run
-passes in Verilator and in the four-state simulator. At R = 8 every result
-matches in Verilator, and only the workload run fails, on its own
-throughput check, which assumes 16 rows.
+Both tables were checked by the testbench on the RTL. At R = 16 and at
+R = 8 every run passes in Verilator (``tb/run_bench.sh`` and
+``tb/run_bench.sh --rows 8``), and the workload run judges its figure
+against 256 x 16 / R.
 
 Window slots
 ------------
