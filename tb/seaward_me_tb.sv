@@ -19,15 +19,16 @@ module seaward_me_tb;
   localparam int CONFIG_REGS = 73;  // LAMBDA, MARGIN, DIST0..6, COST0..63
 
   // LIMITS
-  localparam int  MAX_BLOCKS     = 128;
-  localparam real APB_PERIOD     = 5.0;
-  localparam real APB_SKEW       = 0.5;
-  localparam int  RESULT_TIMEOUT = 40000;    // core cycles without a result beat
-  localparam int  RUN_TIMEOUT    = 3000000;  // core cycles in one run
-  localparam int  POLL_LIMIT     = 400;
-  localparam int  SEED_LAST_ROW  = 23;       // last window row that a seed uses
-  localparam int  ERRORS_SHOWN   = 25;
-  localparam int  ERRORS_FATAL   = 200;
+  localparam int  MAX_BLOCKS      = 128;
+  localparam real APB_PERIOD      = 5.0;
+  localparam real APB_SKEW        = 0.5;
+  localparam int  RESULT_TIMEOUT  = 40000;    // core cycles without a result beat
+  localparam int  RUN_TIMEOUT     = 3000000;  // core cycles in one run
+  localparam int  POLL_LIMIT      = 400;
+  localparam int  SEED_LAST_ROW   = 23;       // last window row that a seed uses
+  localparam int  ERRORS_SHOWN    = 25;
+  localparam int  ERRORS_FATAL    = 200;
+  localparam int  WORKLOAD_PERIOD = 32;       // blocks in one period of the workload frame
 
   // PORTS
   logic         core_clk = 0;
@@ -789,10 +790,8 @@ module seaward_me_tb;
     if (data !== 16 && data !== 8) fail($sformatf("PARAMS reads %h, expected 16 or 8 array rows", data));
   endtask
 
-  // The steady part leaves out the first and last four blocks.
-  task automatic report_throughput(bit figures = 1);
-    int     first;
-    int     last;
+  // The steady part runs from block first up to, not including, block last.
+  task automatic report_throughput(int first, int last, bit figures = 1);
     int     references;
     int     rows;
     int     judged_rows;
@@ -802,11 +801,10 @@ module seaward_me_tb;
     read_array_rows(rows);
     judged_rows = rows == 8 ? 8 : 16;
     limit = 256.0 * 16 / judged_rows;
-    first = 4;
-    last  = block_count - 4;
     references = 0;
-    if (block_count < 12) begin
-      fail($sformatf("case %s has %0d blocks, too few for a steady part", case_name, block_count));
+    if (first < 1 || last <= first || last >= block_count) begin
+      fail($sformatf("case %s has %0d blocks, too few for a steady part of blocks %0d to %0d",
+                     case_name, block_count, first, last - 1));
       return;
     end
     for (int b = first; b < last; b++) references += searched[b];
@@ -820,6 +818,45 @@ module seaward_me_tb;
     if (per_reference > limit)
       fail($sformatf("case %s: %0.1f cycles per searched reference, above %0.0f at %0d array rows",
                      case_name, per_reference, limit, judged_rows));
+  endtask
+
+  // A block of one period and the same block of any later period must have the same
+  // descriptor, pixels and beats. The last flag of the final block is left out.
+  task automatic check_periods(int period, output int periods);
+    logic [127:0] word;
+    periods = block_count / period;
+    if (periods < 3 || periods * period != block_count) begin
+      fail($sformatf("case %s: %0d blocks are not 3 or more periods of %0d", case_name, block_count, period));
+      periods = 0;
+      return;
+    end
+    for (int b = period; b < block_count; b++) begin
+      for (int r = 0; r < 17; r++) begin
+        word = blk_words[17 * b + r];
+        if (r == 0) word[64] = blk_words[17 * (b % period)][64];
+        if (word !== blk_words[17 * (b % period) + r]) begin
+          fail($sformatf("case %s: block %0d differs from block %0d in word %0d", case_name, b, b % period, r));
+          periods = 0;
+          return;
+        end
+      end
+      for (int t = 0; t < 7; t++)
+        if (res_words[7 * b + t] !== res_words[7 * (b % period) + t]) begin
+          fail($sformatf("case %s: beat %0d of block %0d differs from block %0d", case_name, t, b, b % period));
+          periods = 0;
+          return;
+        end
+    end
+  endtask
+
+  // The steady part is every whole period but the first and the last, so that it starts
+  // and ends on the first block of a period, where the schedule is in the same state.
+  task automatic run_workload();
+    int periods;
+    load_case("workload");
+    check_periods(WORKLOAD_PERIOD, periods);
+    run_frame();
+    if (periods > 0) report_throughput(WORKLOAD_PERIOD, (periods - 1) * WORKLOAD_PERIOD);
   endtask
 
   // START OF A RUN
@@ -1088,7 +1125,7 @@ module seaward_me_tb;
     for (int i = 0; i < 40; i++) picks.push_back(quiet[i % quiet.size()]);
     compose_frame(picks);
     run_frame();
-    report_throughput(0);
+    report_throughput(4, block_count - 4, 0);
 
     // Rank 1 can be known from the seed rows 8 to 23 of the sixth projected window, while
     // the rest of that window is still to come. Holding those rows back must only cost time.
@@ -1134,10 +1171,7 @@ module seaward_me_tb;
 
     power_up();
     case (test_name)
-      "workload": begin
-        run_case("workload");
-        report_throughput();
-      end
+      "workload": run_workload();
       "backpressure": begin
         pattern[RES] = STRETCHES;
         pattern[BLOCKS] = COIN;
