@@ -54,3 +54,12 @@ figure.
      - 0
      - 0
      - 26,524
+   * - :doc:`05_entries_and_reroute`
+     - eda53b4
+     - sign-off
+     - +12.5 (SS, extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 27,247
