@@ -12,46 +12,46 @@ transcoding chip carries eight of them.
 
 ## Targets and results
 
-The RTL is frozen at commit dc2ca39. Layout and sign-off figures come from
-the run recorded as "First route and whole sign-off" in `runs/` (RTL of
-dc2ca39, flow of d8297b7); the records give the reports behind them.
+The RTL was frozen at commit dc2ca39 and changed after it for three reasons
+from reports (see the specification, Outline). Layout and sign-off figures
+come from the run recorded as "Tagged block entries and a second whole
+sign-off" in `runs/` (RTL of eda53b4, flow of 871f3fe); the records give the
+reports behind them.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off slack passes in func and shift at SS, TT and FF; flow +15.1 ps setup at SS | met |
-| hold at FF | slack >= 0 | flow +5.4 ps; sign-off passes | met |
-| `running_best` group at SS | slack >= 0, no exception | +105.9 ps on the routed layout, no exception touches it (own check) | met |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 (bench workload) | met, no margin |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS, shift +506 ps; flow +12.5 ps | met |
+| hold at FF | slack >= 0 | sign-off +8.2 ps at FF in both modes | met |
+| `running_best` group at SS | slack >= 0, no exception | no exception touches it (own check) | met |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 and 512.0 at R = 8 on a periodic frame of random blocks (bench workload) | met, no margin |
 | IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
-| power | -- | 143.6 mW on the workload at 667 ps (estimate: the SRAM views are typical only) | -- |
-| SLVT share | <= 28% of cells | 2.4% of 80,574 cells (own check) | met |
-| utilization | 62% start | 70.2% after routing (own check) | -- |
-| port-register clocks | 5% of the period or 30 ps of the mean | core_clk farthest +28.4 ps at FF, apb_clk -2.0 ps (own check) | met |
-| scan | 16 chains, balanced within one clock | 15 of 1,297 or 1,298 on core_clk, one of 652; every chain flushed on the routed netlist (own check) | met |
-| outline | 1.4:1, long side west, 62% at freeze | die 167.886 x 235.170 um, core 163.566 x 230.850 um | frozen |
-| pins | 487 west in bit order, rest south | all 15 floorplan checks pass | met |
+| power | -- | 143.4 mW on the workload at 667 ps, TT (estimate: the SRAM views are typical only) | -- |
+| die area | at most 39,482 um2 | 39,481.8 um2 (die 167.886 x 235.170 um) | met |
+| utilization | 62% start | 72.2% after routing | -- |
+| scan | 16 chains, balanced within one clock | 15 on core_clk, one on apb_clk, flushed by the own check | met |
+| pins | 487 west in bit order, rest south | floorplan checks pass | met |
 | layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
-| size | about 80,000 placed instances | 62,967 synthesized, about 84,900 placed with taps, tree and repair | -- |
+| size | about 80,000 placed instances | 67,562 synthesized, 85,479 placed | -- |
 | routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | met |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | open |
-| crossings | every crossing with its scheme | reset scheme fails through the test-mode bypass | open |
+| crossings | every crossing with its scheme | reset, synchronizer and qualified schemes pass in func | met |
+| mutants | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 on the bench of that run | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`), the reference model and its cases, the self-checking testbench
-(12 runs, all passing on the RTL, coverage above 90%), the full-size RTL,
+(12 runs, all passing on the RTL at R = 16 and R = 8), the full-size RTL,
 the constraints for both modes, synthesis, equivalence of the synthesized
 and the routed netlists with the RTL, floorplan, power grid, scan insertion
 and stitching, placement, clock trees, routing, fill, the GDS, the ECO
-stage and the hand-off views.
+stage and the hand-off views. The reset crossing passes since the test-mode
+bypass was built from kit cells.
 
-Open, each listed in `signoff/pending`: the mutant check catches 25 of 30
-mutants against a bar of 26, and the crossing check follows the raw resets
-through the test-mode bypass of the reset synchronizers. The last whole
-sign-off run, which recorded `runs/signoff.csv`, ended SIGNOFF OPEN: 26
-checks passed and these two stand open. The design is not
-signed off: no whole sign-off run has given SIGNOFF PASS.
+Open, listed in `signoff/pending`: the mutant check, drawn anew from the
+changed RTL, caught 23 of 30 mutants against a bar of 26. The last whole
+sign-off run also failed its record, which still held the first route's
+figures. The design is not signed off: no whole sign-off run has given
+SIGNOFF PASS.
 
 ## Running
 
