@@ -22,13 +22,14 @@ reports behind them.
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS, shift +506 ps; flow +12.5 ps | met |
 | hold at FF | slack >= 0 | sign-off +8.2 ps at FF in both modes | met |
-| `running_best` group at SS | slack >= 0, no exception | no exception touches it (own check) | met |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps on the routed layout, no exception touches it (own check) | met |
 | throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 and 512.0 at R = 8 on a periodic frame of random blocks (bench workload) | met, no margin |
 | IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
 | power | -- | 143.4 mW on the workload at 667 ps, TT (estimate: the SRAM views are typical only) | -- |
 | die area | at most 39,482 um2 | 39,481.8 um2 (die 167.886 x 235.170 um) | met |
-| utilization | 62% start | 72.2% after routing | -- |
-| scan | 16 chains, balanced within one clock | 15 on core_clk, one on apb_clk, flushed by the own check | met |
+| SLVT share | <= 28% of cells | 4.6% of 85,479 cells (own check) | met |
+| utilization | 62% start | 72.2% after routing (own check) | -- |
+| scan | 16 chains, balanced within one clock | 15 of 1,386 or 1,387 on core_clk, one on apb_clk; every chain flushed on the routed netlist (own check) | met |
 | pins | 487 west in bit order, rest south | floorplan checks pass | met |
 | layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
 | size | about 80,000 placed instances | 67,562 synthesized, 85,479 placed | -- |
