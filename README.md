@@ -29,7 +29,7 @@ reports behind them.
 | die area | at most 39,482 um2 | 39,481.8 um2 (die 167.886 x 235.170 um) | met |
 | SLVT share | <= 28% of cells | 4.6% of 85,479 cells (own check) | met |
 | utilization | 62% start | 72.2% after routing (own check) | -- |
-| scan | 16 chains, balanced within one clock | 15 of 1,386 or 1,387 on core_clk, one on apb_clk; every chain flushed on the routed netlist (own check) | met |
+| scan | 16 chains, balanced within one clock | 15 chains of 1,386 or 1,387 flip-flops on core_clk, one of 652 on apb_clk; every chain flushed on the routed netlist (own check) | met |
 | pins | 487 west in bit order, rest south | floorplan checks pass | met |
 | layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
 | size | about 80,000 placed instances | 67,562 synthesized, 85,479 placed | -- |
