@@ -168,10 +168,13 @@ every port in shift    4.0 ns   4.0 ns   about 6 ns    --
 Not yet done
 ------------
 
-- The block is not signed off. The whole sign-off run of the frozen RTL
-  passed timing in both modes at SS, TT and FF, IR drop, routing, LVS and
-  equivalence, and failed the crossing check on the reset bypass and the
-  mutant check at 25 of 30 mutants. ``signoff/pending`` lists both.
-- The views were built from the routed layout of the frozen RTL and passed
-  ``make check-views`` (15 items), but none is committed as a reference,
-  so sign-off's rebuilt check has nothing to compare yet.
+- The block is not signed off. The second whole sign-off run, on the RTL
+  with tagged block entries, passed timing in both modes at SS, TT and FF,
+  IR drop, routing, DRC, LVS, equivalence and the crossing check, and left
+  the mutant check open at 23 of 30 mutants. ``signoff/pending`` lists it.
+- The views are built from the routed layout by ``make views`` and were
+  checked by ``make check-views`` on the first routed layout, but none is
+  committed as a reference, so sign-off's rebuilt check has nothing to
+  compare yet.
+- The PARAMS register at 0x02C reads the build's ``ARRAY_ROWS``, so that
+  software and the testbench can tell an R = 8 build from an R = 16 one.
