@@ -172,8 +172,8 @@ Not yet done
   with tagged block entries, passed timing in both modes at SS, TT and FF,
   IR drop, routing, DRC, LVS, equivalence and the crossing check, and left
   the mutant check open at 23 of 30 mutants. ``signoff/pending`` lists it.
-- The views are built from the routed layout by ``make views`` and were
-  checked by ``make check-views`` on the first routed layout, but none is
+- The views are built from the routed layout by ``make views`` and passed
+  ``make check-views`` (15 items) on the second routed layout, but none is
   committed as a reference, so sign-off's rebuilt check has nothing to
   compare yet.
 - The PARAMS register at 0x02C reads the build's ``ARRAY_ROWS``, so that
