@@ -29,6 +29,7 @@ module seaward_me_tb;
   localparam int  ERRORS_SHOWN    = 25;
   localparam int  ERRORS_FATAL    = 200;
   localparam int  WORKLOAD_PERIOD = 32;       // blocks in one period of the workload frame
+  localparam int  MAX_OUTSTANDING = 8;        // blocks taken and not yet fully returned
 
   // PORTS
   logic         core_clk = 0;
@@ -87,6 +88,8 @@ module seaward_me_tb;
   int       pause_min = 0;
   int       pause_max = 0;
   bit       wreq_hold = 0;        // wreq_ready held at 0
+  bit       res_hold = 0;         // res_ready follows res_drip alone
+  bit       res_drip = 0;
   bit       scramble_idle = 0;  // random data on inputs whose valid is 0
 
   // CASE DATA
@@ -112,6 +115,8 @@ module seaward_me_tb;
   int     res_total = 0;
   int     requests = 0;
   longint last_result_edge = 0;
+  int     outstanding = 0;
+  int     outstanding_peak = 0;
   longint first_beat_edge [MAX_BLOCKS] = '{default: 0};
   int     searched [MAX_BLOCKS] = '{default: 0};
 
@@ -305,6 +310,7 @@ module seaward_me_tb;
     bit      blk_x;
     bit      wreq_x;
     bit      res_x;
+    int      count;
 
     if (in_reset) core_judged = 1;
     if (!core_judged) return;
@@ -383,6 +389,14 @@ module seaward_me_tb;
       last_result_edge = edge_number;
       if (frame_open) check_result(edge_number, edge_time);
     end
+
+    // blocks outstanding, from the descriptor taken to the last beat taken, reported as it rises
+    count = (blk_next + 16) / 17 - res_next / 7;
+    if (count > MAX_OUTSTANDING && count > outstanding)
+      fail($sformatf("%0d blocks outstanding (%0d taken, %0d returned), at most %0d allowed",
+                     count, (blk_next + 16) / 17, res_next / 7, MAX_OUTSTANDING));
+    outstanding = count;
+    if (count > outstanding_peak) outstanding_peak = count;
   endfunction
 
   function automatic void drive_blocks();
@@ -428,7 +442,7 @@ module seaward_me_tb;
 
   // Called just after each rising edge of core_clk.
   function automatic void core_drive();
-    res_ready  = pace(RES);
+    res_ready  = res_hold ? res_drip : pace(RES);
     wreq_ready = pace(WREQ) && !wreq_hold;
     drive_blocks();
     drive_rows();
@@ -859,6 +873,47 @@ module seaward_me_tb;
     if (periods > 0) report_throughput(WORKLOAD_PERIOD, (periods - 1) * WORKLOAD_PERIOD);
   endtask
 
+  // Once the frame is under way, res_ready is held at 0 until eight blocks are outstanding.
+  // Beats are then taken one at a time, slower than the blocks are searched, so that every
+  // block enters on the slot freed by the last beat of the block eight before it.
+  task automatic fill_engine(int after_block, int drip_blocks, int drip_gap);
+    int cycles = 0;
+    int returned;
+    wait_blocks(17 * after_block);
+    res_hold = 1;
+    $display("[%t] res_ready held at 0 from block %0d", $realtime, after_block);
+    while (outstanding < MAX_OUTSTANDING) begin
+      @(posedge core_clk);
+      if (++cycles > RESULT_TIMEOUT / 2) begin
+        fail($sformatf("only %0d blocks outstanding after %0d cycles without a result beat", outstanding, cycles));
+        break;
+      end
+    end
+    $display("[%t] %0d blocks outstanding after %0d cycles", $realtime, outstanding, cycles);
+
+    returned = res_next / 7;
+    while (res_next / 7 < returned + drip_blocks && res_next < res_total) begin
+      core_cycles(drip_gap - 1);
+      res_drip = 1;
+      @(posedge core_clk);
+      res_drip = 0;
+    end
+    res_hold = 0;
+  endtask
+
+  // One beat every 200 cycles at 16 array rows, and every 400 at 8, is slower than the
+  // workload's blocks are searched.
+  task automatic run_backpressure();
+    int rows;
+    read_array_rows(rows);
+    fork
+      fill_engine(40, 9, rows == 8 ? 400 : 200);
+    join_none
+    run_case("workload");
+    if (outstanding_peak < MAX_OUTSTANDING)
+      fail($sformatf("at most %0d blocks were outstanding, never %0d", outstanding_peak, MAX_OUTSTANDING));
+  endtask
+
   // START OF A RUN
   task automatic power_up();
     logic [31:0] status;
@@ -1177,7 +1232,7 @@ module seaward_me_tb;
         pattern[BLOCKS] = COIN;
         percent[BLOCKS] = 85;
         scramble_idle = 1;
-        run_case("workload");
+        run_backpressure();
       end
       "slowcache": begin
         latency_min = 60;
