@@ -152,6 +152,7 @@ module seaward_me_tb;
   longint  apb_fall_edge = 0;
   longint  apb_rise_edge = 0;
   int      apb_resets = 0;
+  bit      apb_fall_settled = 0;   // apb_pready was surely 1 when the pin fell
   bit      apb_first_after_reset = 0;
   int      results_at_read = 0;
   event    apb_drive_event;
@@ -539,6 +540,7 @@ module seaward_me_tb;
     longint  after_fall = apb_edges + 1 - apb_fall_edge;
     longint  after_rise = apb_edges + 1 - apb_rise_edge;
     bit      held_reset = apb_resets > 0 && !test_mode && after_fall >= 3 && (!apb_rst_n || after_rise <= 4);
+    bit      before_reset = apb_resets > 0 && apb_fall_settled && !test_mode && after_fall <= 2;
     if (in_reset) apb_judged = 1;
     if (!apb_judged) return;
     if (in_reset && apb_pready !== 1'b0)
@@ -546,6 +548,9 @@ module seaward_me_tb;
     if (held_reset && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b at edge %0d after apb_rst_n fell%s", apb_pready, after_fall,
                      apb_rst_n ? $sformatf(" and %0d after it rose", after_rise) : ""));
+    if (before_reset && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready is %b before edge %0d after apb_rst_n fell, expected 1 up to edge 2",
+                     apb_pready, after_fall));
     if (test_mode && apb_pready !== apb_rst_n)
       fail($sformatf("apb_pready is %b with apb_rst_n %b in test_mode", apb_pready, apb_rst_n));
     if (apb_rst_n && edge_time > apb_rise + 5 * APB_PERIOD && apb_pready !== 1'b1)
@@ -676,6 +681,7 @@ module seaward_me_tb;
   task automatic apb_reset_pulse(int cycles);
     apb_random_phase();
     $display("[%t] apb_rst_n falls for %0d cycles, %0d of %0d result beats taken", $realtime, cycles, res_next, res_total);
+    apb_fall_settled = $realtime > apb_rise + 5 * APB_PERIOD;
     apb_rst_n = 0;
     apb_fall = $realtime;
     apb_fall_edge = apb_edges;
