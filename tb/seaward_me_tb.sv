@@ -87,6 +87,7 @@ module seaward_me_tb;
   int       pause_ref = -1;       // reference whose windows pause after their last seed row
   int       pause_min = 0;
   int       pause_max = 0;
+  int       pause_percent = 100;  // share of those windows that pause
   bit       wreq_hold = 0;        // wreq_ready held at 0
   bit       res_hold = 0;         // res_ready follows res_drip alone
   bit       res_drip = 0;
@@ -428,7 +429,8 @@ module seaward_me_tb;
       wdat_valid = 1;
       wdat_data  = window_row(cache_addr[0], cache_row);
       cache_row++;
-      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref)
+      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref &&
+          (pause_percent >= 100 || $urandom_range(99) < pause_percent))
         cache_due[0] = core_edges + 1 + longint'($urandom_range(pause_max, pause_min));
       if (cache_row == 32) begin
         cache_row = 0;
@@ -1247,6 +1249,10 @@ module seaward_me_tb;
         percent[ROWS] = 80;
         pattern[WREQ] = COIN;
         percent[WREQ] = 50;
+        pause_ref = 6;
+        pause_min = 1000;
+        pause_max = 1500;
+        pause_percent = 20;
         scramble_idle = 1;
         run_case("workload");
       end
