@@ -1176,6 +1176,16 @@ module seaward_me_tb;
     apb_idle(40);
   endtask
 
+  // The pairs again with their two blocks swapped, so that the block with a survivor sits in
+  // the other ranking context.
+  task automatic run_interleave();
+    int picks [$];
+    run_case("interleave");
+    for (int b = 0; b < block_count; b++) picks.push_back(b ^ 1);
+    compose_frame(picks);
+    run_frame();
+  endtask
+
   task automatic run_schedule();
     int picks [$];
     int quiet [$];
@@ -1268,7 +1278,8 @@ module seaward_me_tb;
         run_case("projection_zero");
         run_case("projection_negative");
       end
-      "ties", "drops", "interleave": run_case(test_name);
+      "ties", "drops": run_case(test_name);
+      "interleave": run_interleave();
       "apb": run_apb();
       "core_reset": begin
         pattern[RES] = COIN;
