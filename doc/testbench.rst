@@ -43,8 +43,10 @@ run            cache latency (cycles)  rows and ``wreq_ready``      ``res_ready`
 ============== ======================= ============================ ====================== ==================
 workload       32                      every cycle                  always 1               every cycle
 backpressure   32                      every cycle                  stretches, up to 2,000 85% of cycles
-                                                                    cycles low
-slowcache      60 to 100               80% rows, 50% ready          always 1               every cycle
+                                                                    cycles low, and once
+                                                                    a full engine
+slowcache      60 to 100               80% rows, 50% ready, with    always 1               every cycle
+                                       pauses
 stress         4 to 160                bursts                       bursts                 bursts
 core_reset     32                      rows every cycle, 70% ready  50% of cycles          every cycle
 schedule       32, then 56 to 70       every cycle, with pauses     always 1               every cycle
@@ -59,8 +61,15 @@ case with slower ports and judge its results only.
 
 In two resets of the core_reset run ``wreq_ready`` is held at 0 from START
 until the reset, so that a window request waits when the pin falls. In the
-schedule run the rows of every reference-6 window can pause after row 23
-(see Runs).
+schedule run the rows of every reference-6 window pause after row 23, and
+in the slowcache run those of one reference-6 window in five (see Runs).
+
+Once block 40 of the backpressure run has entered, ``res_ready`` is held
+at 0 until eight blocks are outstanding. Beats are then taken one at a time,
+200 cycles apart at 16 array rows and 400 at 8 (R is read from PARAMS),
+until nine more blocks have returned. That is slower than the blocks are
+searched, so the block source waits on a full engine and each block can
+enter only on the slot of the block eight before it.
 
 Inputs whose valid is 0 carry random data in the backpressure, slowcache and
 stress runs.
@@ -81,10 +90,16 @@ begin from random state.
   until the next START.
 - Every window request has a reference index of 0 to 6 and bit 31 clear, and a
   frame makes exactly seven requests a block.
+- At most eight blocks are outstanding. A block counts from the cycle its
+  descriptor beat is taken to the cycle its seventh result beat is taken.
 - STATUS reads BUSY alone while result beats are missing, and DONE alone
   once the frame has ended.
 - ``apb_pready`` is 0 from three cycles after ``apb_rst_n`` falls until it
   rises, and 1 from five cycles after it rises.
+- ``apb_pready`` is still 1 when sampled before the first and the second
+  rising ``apb_clk`` edge after ``apb_rst_n`` falls, if the fall comes more
+  than five cycles after the previous rise. It is judged in both APB resets
+  of the apb_reset run that are given in normal mode.
 - ``blk_ready``, ``wreq_valid`` and ``res_valid`` are 0 from three core cycles
   after ``core_rst_n`` falls until it rises, and stay 0 until the next START.
 - Counted in edges of the domain's own clock, the handshake outputs
@@ -109,15 +124,19 @@ workload      workload (4 x 32 blocks) cycles per searched reference over the tw
                                        middle periods, at most 256 x 16 / R with R      late drop decision
                                        read from PARAMS, which must read 16 or 8
 backpressure  workload                 results and handshakes under long result         interleaved blocks (held beats),
-                                       stalls                                           results independent of timing
-slowcache     workload                 results with a slow, gapped cache                late seeds with a slow cache
+                                       stalls, eight blocks outstanding at least once   results independent of timing,
+                                                                                        eight blocks outstanding
+slowcache     workload                 results with a slow, gapped cache, rows 24 to 31 late seeds with a slow cache,
+                                       of one reference-6 window in five held back      survivor search on a complete
+                                       1,000 to 1,500 cycles                            window
 ties          ties                     earliest raster candidate and lower reference    tie rules of search and ranking
                                        win on equal cost
 projection    projection,              d0 of 1, 0, negative and beyond 31; saturated    projection operand width, d0 below 1,
               projection_zero,         vectors; centres at the clamp                    centre clamp
               projection_negative
 drops         drops                    rank j-1 left out of the drop decision           late drop decision
-interleave    interleave               per-block best with two blocks in flight         interleaved blocks
+interleave    interleave               per-block best with two blocks in flight, then   interleaved blocks, window slots
+                                       the pairs with their blocks swapped              of both ranking contexts
 stress        stress (60 blocks)       results with random latency and bursts on        fill and read on one window macro
                                        every port
 apb           short                    register map, read back, W1C, unmapped           register map, START refused while
@@ -143,10 +162,16 @@ schedule      drops, projection        40 blocks without a survivor back to back
                                        cycles
 ============= ======================== ================================================ =========================================
 
-The schedule run builds its first and last frames from blocks of a case. A
-block's beats depend on its own descriptor and pixels alone, so blocks can be
-repeated and reordered, each with the beats of the case. The last flag is
-moved to the frame's last block.
+The schedule run builds its first and last frames from blocks of a case,
+and the interleave run its second frame. A block's beats depend on its own
+descriptor and pixels alone, so blocks can be repeated and reordered, each
+with the beats of the case. The last flag is moved to the frame's last
+block.
+
+In the interleave case the first block of every pair has a survivor
+(reference 1 at rank 1) and the second has none. The second frame swaps the
+blocks of each pair, so the blocks with a survivor enter at odd positions
+instead of even ones and take the other place of the two blocks in flight.
 
 Each part of the schedule run aims at a point where the order of searches
 could change a result or cost time:
@@ -303,6 +328,21 @@ cycles for 32 searches. The runs took about 14 s together in Verilator
 (workload, backpressure, slowcache and schedule 2 to 3 s each), and the
 build about 2 minutes.
 
+Since the outstanding-block check, the backpressure run fails on the
+present RTL at both row counts, and the other eleven runs pass:
+
+.. code-block:: text
+
+   FAIL backpressure     3.4 s  [31050.768 ns] ERROR 9 blocks outstanding (44 taken, 35 returned), at most 8 allowed
+
+The RTL frees a result slot when the block's last beat is loaded into the
+output register, before it is taken at the pins, so block 43 enters while
+the last beat of block 35 (both tag 3) still waits with ``res_ready`` at 0.
+The same happens for blocks 44 to 51 and 55 at 16 rows, and for blocks 43
+to 50 at 8 rows. Every result beat matches. The twelve runs take about
+16 s together at 16 rows and 24 s at 8 rows, slowcache being the longest
+at 3.5 s and 6 s.
+
 What is not checked
 -------------------
 
@@ -320,6 +360,9 @@ What is not checked
   as the order of requests, which is free, and as throughput. A placement or
   request rule that only changes that order is caught only when it costs
   cycles in the no-survivor frame of the schedule run or changes a result.
+- Before the second rising ``core_clk`` edge after ``core_rst_n`` falls,
+  the handshake outputs are not checked to hold their values. The APB side
+  checks ``apb_pready`` there.
 - Logic that the design holds twice, such as a second busy level beside the
   frame state, or a window clock enable that only saves power, cannot be
   judged from the ports.
