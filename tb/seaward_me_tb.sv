@@ -29,6 +29,7 @@ module seaward_me_tb;
   localparam int  ERRORS_SHOWN    = 25;
   localparam int  ERRORS_FATAL    = 200;
   localparam int  WORKLOAD_PERIOD = 32;       // blocks in one period of the workload frame
+  localparam int  MAX_OUTSTANDING = 8;        // blocks taken and not yet fully returned
 
   // PORTS
   logic         core_clk = 0;
@@ -86,7 +87,10 @@ module seaward_me_tb;
   int       pause_ref = -1;       // reference whose windows pause after their last seed row
   int       pause_min = 0;
   int       pause_max = 0;
+  int       pause_percent = 100;  // share of those windows that pause
   bit       wreq_hold = 0;        // wreq_ready held at 0
+  bit       res_hold = 0;         // res_ready follows res_drip alone
+  bit       res_drip = 0;
   bit       scramble_idle = 0;  // random data on inputs whose valid is 0
 
   // CASE DATA
@@ -112,6 +116,8 @@ module seaward_me_tb;
   int     res_total = 0;
   int     requests = 0;
   longint last_result_edge = 0;
+  int     outstanding = 0;
+  int     outstanding_peak = 0;
   longint first_beat_edge [MAX_BLOCKS] = '{default: 0};
   int     searched [MAX_BLOCKS] = '{default: 0};
 
@@ -147,6 +153,7 @@ module seaward_me_tb;
   longint  apb_fall_edge = 0;
   longint  apb_rise_edge = 0;
   int      apb_resets = 0;
+  bit      apb_fall_settled = 0;   // apb_pready was surely 1 when the pin fell
   bit      apb_first_after_reset = 0;
   int      results_at_read = 0;
   event    apb_drive_event;
@@ -305,6 +312,7 @@ module seaward_me_tb;
     bit      blk_x;
     bit      wreq_x;
     bit      res_x;
+    int      count;
 
     if (in_reset) core_judged = 1;
     if (!core_judged) return;
@@ -383,6 +391,14 @@ module seaward_me_tb;
       last_result_edge = edge_number;
       if (frame_open) check_result(edge_number, edge_time);
     end
+
+    // blocks outstanding, from the descriptor taken to the last beat taken, reported as it rises
+    count = (blk_next + 16) / 17 - res_next / 7;
+    if (count > MAX_OUTSTANDING && count > outstanding)
+      fail($sformatf("%0d blocks outstanding (%0d taken, %0d returned), at most %0d allowed",
+                     count, (blk_next + 16) / 17, res_next / 7, MAX_OUTSTANDING));
+    outstanding = count;
+    if (count > outstanding_peak) outstanding_peak = count;
   endfunction
 
   function automatic void drive_blocks();
@@ -413,7 +429,8 @@ module seaward_me_tb;
       wdat_valid = 1;
       wdat_data  = window_row(cache_addr[0], cache_row);
       cache_row++;
-      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref)
+      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref &&
+          (pause_percent >= 100 || $urandom_range(99) < pause_percent))
         cache_due[0] = core_edges + 1 + longint'($urandom_range(pause_max, pause_min));
       if (cache_row == 32) begin
         cache_row = 0;
@@ -428,7 +445,7 @@ module seaward_me_tb;
 
   // Called just after each rising edge of core_clk.
   function automatic void core_drive();
-    res_ready  = pace(RES);
+    res_ready  = res_hold ? res_drip : pace(RES);
     wreq_ready = pace(WREQ) && !wreq_hold;
     drive_blocks();
     drive_rows();
@@ -525,6 +542,7 @@ module seaward_me_tb;
     longint  after_fall = apb_edges + 1 - apb_fall_edge;
     longint  after_rise = apb_edges + 1 - apb_rise_edge;
     bit      held_reset = apb_resets > 0 && !test_mode && after_fall >= 3 && (!apb_rst_n || after_rise <= 4);
+    bit      before_reset = apb_resets > 0 && apb_fall_settled && !test_mode && after_fall <= 2;
     if (in_reset) apb_judged = 1;
     if (!apb_judged) return;
     if (in_reset && apb_pready !== 1'b0)
@@ -532,6 +550,9 @@ module seaward_me_tb;
     if (held_reset && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is %b at edge %0d after apb_rst_n fell%s", apb_pready, after_fall,
                      apb_rst_n ? $sformatf(" and %0d after it rose", after_rise) : ""));
+    if (before_reset && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready is %b before edge %0d after apb_rst_n fell, expected 1 up to edge 2",
+                     apb_pready, after_fall));
     if (test_mode && apb_pready !== apb_rst_n)
       fail($sformatf("apb_pready is %b with apb_rst_n %b in test_mode", apb_pready, apb_rst_n));
     if (apb_rst_n && edge_time > apb_rise + 5 * APB_PERIOD && apb_pready !== 1'b1)
@@ -662,6 +683,7 @@ module seaward_me_tb;
   task automatic apb_reset_pulse(int cycles);
     apb_random_phase();
     $display("[%t] apb_rst_n falls for %0d cycles, %0d of %0d result beats taken", $realtime, cycles, res_next, res_total);
+    apb_fall_settled = $realtime > apb_rise + 5 * APB_PERIOD;
     apb_rst_n = 0;
     apb_fall = $realtime;
     apb_fall_edge = apb_edges;
@@ -857,6 +879,47 @@ module seaward_me_tb;
     check_periods(WORKLOAD_PERIOD, periods);
     run_frame();
     if (periods > 0) report_throughput(WORKLOAD_PERIOD, (periods - 1) * WORKLOAD_PERIOD);
+  endtask
+
+  // Once the frame is under way, res_ready is held at 0 until eight blocks are outstanding.
+  // Beats are then taken one at a time, slower than the blocks are searched, so that every
+  // block enters on the slot freed by the last beat of the block eight before it.
+  task automatic fill_engine(int after_block, int drip_blocks, int drip_gap);
+    int cycles = 0;
+    int returned;
+    wait_blocks(17 * after_block);
+    res_hold = 1;
+    $display("[%t] res_ready held at 0 from block %0d", $realtime, after_block);
+    while (outstanding < MAX_OUTSTANDING) begin
+      @(posedge core_clk);
+      if (++cycles > RESULT_TIMEOUT / 2) begin
+        fail($sformatf("only %0d blocks outstanding after %0d cycles without a result beat", outstanding, cycles));
+        break;
+      end
+    end
+    $display("[%t] %0d blocks outstanding after %0d cycles", $realtime, outstanding, cycles);
+
+    returned = res_next / 7;
+    while (res_next / 7 < returned + drip_blocks && res_next < res_total) begin
+      core_cycles(drip_gap - 1);
+      res_drip = 1;
+      @(posedge core_clk);
+      res_drip = 0;
+    end
+    res_hold = 0;
+  endtask
+
+  // One beat every 200 cycles at 16 array rows, and every 400 at 8, is slower than the
+  // workload's blocks are searched.
+  task automatic run_backpressure();
+    int rows;
+    read_array_rows(rows);
+    fork
+      fill_engine(40, 9, rows == 8 ? 400 : 200);
+    join_none
+    run_case("workload");
+    if (outstanding_peak < MAX_OUTSTANDING)
+      fail($sformatf("at most %0d blocks were outstanding, never %0d", outstanding_peak, MAX_OUTSTANDING));
   endtask
 
   // START OF A RUN
@@ -1113,6 +1176,16 @@ module seaward_me_tb;
     apb_idle(40);
   endtask
 
+  // The pairs again with their two blocks swapped, so that the block with a survivor sits in
+  // the other ranking context.
+  task automatic run_interleave();
+    int picks [$];
+    run_case("interleave");
+    for (int b = 0; b < block_count; b++) picks.push_back(b ^ 1);
+    compose_frame(picks);
+    run_frame();
+  endtask
+
   task automatic run_schedule();
     int picks [$];
     int quiet [$];
@@ -1177,7 +1250,7 @@ module seaward_me_tb;
         pattern[BLOCKS] = COIN;
         percent[BLOCKS] = 85;
         scramble_idle = 1;
-        run_case("workload");
+        run_backpressure();
       end
       "slowcache": begin
         latency_min = 60;
@@ -1186,6 +1259,10 @@ module seaward_me_tb;
         percent[ROWS] = 80;
         pattern[WREQ] = COIN;
         percent[WREQ] = 50;
+        pause_ref = 6;
+        pause_min = 1000;
+        pause_max = 1500;
+        pause_percent = 20;
         scramble_idle = 1;
         run_case("workload");
       end
@@ -1201,7 +1278,8 @@ module seaward_me_tb;
         run_case("projection_zero");
         run_case("projection_negative");
       end
-      "ties", "drops", "interleave": run_case(test_name);
+      "ties", "drops": run_case(test_name);
+      "interleave": run_interleave();
       "apb": run_apb();
       "core_reset": begin
         pattern[RES] = COIN;
