@@ -200,7 +200,9 @@ from the requirements and the plan alone.
      - every run at R = 16; the R = 8 workload run
    * - "Eight blocks wait while four more enter" counted twelve blocks.
      - minor
-     - At most eight blocks are outstanding, at most four in entries.
+     - At most eight blocks hold result slots, at most four of them also
+       entries. A slot is freed when its block's last beat moves into the
+       output register, so at the pins nine blocks can be outstanding.
      - ``backpressure`` (long ``res_ready`` stalls fill the slots)
    * - Frame boundaries and a core reset were not covered by the new rules.
      - minor

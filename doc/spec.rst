@@ -168,10 +168,14 @@ its tag for its seven beats:
   entry and its result slot are both free;
 - a block gives its entry back 20 cycles after it has nothing left to launch,
   that is once every rank is decided and no survivor waits;
-- the result slot is freed when the block's last beat is taken.
+- the result slot is freed when the block's last beat moves into the
+  output register, from which ``res_data`` is driven until the beat is taken.
 
-At most eight blocks are therefore outstanding, at most four of them in
-entries. A block's slot holds room for all seven beats, so a search always
+At most eight blocks therefore hold result slots, at most four of them also
+entries. Counted at the pins, from the cycle a block's descriptor is taken
+to the cycle its last beat is taken, at most nine blocks are outstanding:
+eight in slots and one whose last beat waits in the output register. A
+block's slot holds room for all seven beats, so a search always
 has room for its beat. Slots free in block order and need nothing but
 searches to end, so the scheme cannot deadlock. Each beat has its own
 present flag, set when the beat is written and cleared when it is taken, so a
