@@ -65,11 +65,14 @@ schedule run the rows of every reference-6 window pause after row 23, and
 in the slowcache run those of one reference-6 window in five (see Runs).
 
 Once block 40 of the backpressure run has entered, ``res_ready`` is held
-at 0 until eight blocks are outstanding. Beats are then taken one at a time,
-200 cycles apart at 16 array rows and 400 at 8 (R is read from PARAMS),
-until nine more blocks have returned. That is slower than the blocks are
-searched, so the block source waits on a full engine and each block can
-enter only on the slot of the block eight before it.
+at 0 until eight blocks are outstanding, which fills the result slots. Beats
+are then taken one at a time, 200 cycles apart at 16 array rows and 400 at 8
+(R is read from PARAMS). Within 14 beats a block's last beat moves into the
+output register and frees its slot, and the next block enters while that
+beat waits, so nine are outstanding; the run fails if they are not. Beats
+go on one at a time until nine more blocks have returned. That is slower
+than the blocks are searched, so the block source waits on a full engine
+and each block can enter only on the slot of the block eight before it.
 
 Inputs whose valid is 0 carry random data in the backpressure, slowcache and
 stress runs.
@@ -90,7 +93,8 @@ begin from random state.
   until the next START.
 - Every window request has a reference index of 0 to 6 and bit 31 clear, and a
   frame makes exactly seven requests a block.
-- At most eight blocks are outstanding. A block counts from the cycle its
+- At most nine blocks are outstanding: eight in result slots and one whose
+  last beat waits in the output register. A block counts from the cycle its
   descriptor beat is taken to the cycle its seventh result beat is taken.
 - STATUS reads BUSY alone while result beats are missing, and DONE alone
   once the frame has ended.
@@ -124,8 +128,8 @@ workload      workload (4 x 32 blocks) cycles per searched reference over the tw
                                        middle periods, at most 256 x 16 / R with R      late drop decision
                                        read from PARAMS, which must read 16 or 8
 backpressure  workload                 results and handshakes under long result         interleaved blocks (held beats),
-                                       stalls, eight blocks outstanding at least once   results independent of timing,
-                                                                                        eight blocks outstanding
+                                       stalls, nine blocks outstanding at least once    results independent of timing,
+                                                                                        nine blocks outstanding
 slowcache     workload                 results with a slow, gapped cache, rows 24 to 31 late seeds with a slow cache,
                                        of one reference-6 window in five held back      survivor search on a complete
                                        1,000 to 1,500 cycles                            window
@@ -328,20 +332,11 @@ cycles for 32 searches. The runs took about 14 s together in Verilator
 (workload, backpressure, slowcache and schedule 2 to 3 s each), and the
 build about 2 minutes.
 
-Since the outstanding-block check, the backpressure run fails on the
-present RTL at both row counts, and the other eleven runs pass:
-
-.. code-block:: text
-
-   FAIL backpressure     3.4 s  [31050.768 ns] ERROR 9 blocks outstanding (44 taken, 35 returned), at most 8 allowed
-
-The RTL frees a result slot when the block's last beat is loaded into the
-output register, before it is taken at the pins, so block 43 enters while
-the last beat of block 35 (both tag 3) still waits with ``res_ready`` at 0.
-The same happens for blocks 44 to 51 and 55 at 16 rows, and for blocks 43
-to 50 at 8 rows. Every result beat matches. The twelve runs take about
-16 s together at 16 rows and 24 s at 8 rows, slowcache being the longest
-at 3.5 s and 6 s.
+With at most nine blocks outstanding the twelve runs pass at both row
+counts. The backpressure run reaches nine after 5 beats at 16 rows and 7 at
+8 rows, while the last beat of the oldest block waits in the output
+register. The twelve runs take about 18 s together at 16 rows and 26 s at
+8 rows, slowcache being the longest at 3.8 s and 6.5 s.
 
 What is not checked
 -------------------

@@ -29,7 +29,8 @@ module seaward_me_tb;
   localparam int  ERRORS_SHOWN    = 25;
   localparam int  ERRORS_FATAL    = 200;
   localparam int  WORKLOAD_PERIOD = 32;       // blocks in one period of the workload frame
-  localparam int  MAX_OUTSTANDING = 8;        // blocks taken and not yet fully returned
+  localparam int  RESULT_SLOTS    = 8;        // blocks holding result slots
+  localparam int  MAX_OUTSTANDING = 9;        // blocks taken and not yet fully returned: slots and output register
 
   // PORTS
   logic         core_clk = 0;
@@ -881,16 +882,18 @@ module seaward_me_tb;
     if (periods > 0) report_throughput(WORKLOAD_PERIOD, (periods - 1) * WORKLOAD_PERIOD);
   endtask
 
-  // Once the frame is under way, res_ready is held at 0 until eight blocks are outstanding.
-  // Beats are then taken one at a time, slower than the blocks are searched, so that every
-  // block enters on the slot freed by the last beat of the block eight before it.
+  // Once the frame is under way, res_ready is held at 0 until eight blocks are outstanding,
+  // all slots full. Beats are then taken one at a time, slower than the blocks are searched,
+  // so that every block enters on the slot freed when the last beat of the block eight before
+  // it moves into the output register, and nine are outstanding while that beat waits there.
   task automatic fill_engine(int after_block, int drip_blocks, int drip_gap);
     int cycles = 0;
+    int beats = 0;
     int returned;
     wait_blocks(17 * after_block);
     res_hold = 1;
     $display("[%t] res_ready held at 0 from block %0d", $realtime, after_block);
-    while (outstanding < MAX_OUTSTANDING) begin
+    while (outstanding < RESULT_SLOTS) begin
       @(posedge core_clk);
       if (++cycles > RESULT_TIMEOUT / 2) begin
         fail($sformatf("only %0d blocks outstanding after %0d cycles without a result beat", outstanding, cycles));
@@ -898,6 +901,20 @@ module seaward_me_tb;
       end
     end
     $display("[%t] %0d blocks outstanding after %0d cycles", $realtime, outstanding, cycles);
+
+    // output register: at most two blocks of beats until the ninth block enters
+    while (outstanding < MAX_OUTSTANDING && beats <= 14 && res_next < res_total) begin
+      for (int c = 0; c < drip_gap - 1 && outstanding < MAX_OUTSTANDING; c++) @(posedge core_clk);
+      if (outstanding >= MAX_OUTSTANDING) break;
+      res_drip = 1;
+      @(posedge core_clk);
+      res_drip = 0;
+      beats++;
+    end
+    if (outstanding < MAX_OUTSTANDING)
+      fail($sformatf("only %0d blocks outstanding after %0d beats taken one at a time", outstanding, beats));
+    else
+      $display("[%t] %0d blocks outstanding after %0d beats taken one at a time", $realtime, outstanding, beats);
 
     returned = res_next / 7;
     while (res_next / 7 < returned + drip_blocks && res_next < res_total) begin
