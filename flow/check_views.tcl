@@ -94,6 +94,7 @@ if {"lef" in $parts} {
   set text [read $stream]
   close $stream
   set pins [dict create]
+  set obstructions [dict create]
   set pin ""
   set in_obs 0
   foreach line [split $text "\n"] {
@@ -116,7 +117,9 @@ if {"lef" in $parts} {
         set layer [lindex $words 1]
       }
       RECT {
-        if {$pin ne "" && !$in_obs} {
+        if {$in_obs} {
+          dict lappend obstructions $layer [lrange $words 1 4]
+        } elseif {$pin ne ""} {
           dict with pins $pin {
             lappend shapes [list $layer {*}[lrange $words 1 4]]
           }
@@ -206,6 +209,26 @@ if {"lef" in $parts} {
   }
   verdict [expr {[llength $faults] == 0}] lef_supply \
     [expr {[llength $faults] ? [first_few $faults] : "[join $straps {, }] straps on $top_supply_layer, ${die_width} x ${die_height} um"}]
+
+  # M1 to M8 are blocked over the whole die, and M9 carries no obstruction.
+  set faults {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+    set whole 0
+    foreach rect [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 <= 0 && $y0 <= 0 && $x1 >= $die_width && $y1 >= $die_height} {
+        set whole 1
+      }
+    }
+    if {!$whole} {
+      lappend faults "$layer not blocked over the die"
+    }
+  }
+  if {[dict exists $obstructions $top_supply_layer]} {
+    lappend faults "obstruction on $top_supply_layer"
+  }
+  verdict [expr {[llength $faults] == 0}] lef_obstructions \
+    [expr {[llength $faults] ? [first_few $faults] : "M1 to M8 blocked over the die, none on $top_supply_layer"}]
 }
 
 # LIBERTY

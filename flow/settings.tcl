@@ -221,6 +221,20 @@ proc stage_hook {stage} {
   }
 }
 
+# A hand-off view starts with a comment that names its generator, so the
+# committed copy says where it came from and still equals a fresh build.
+# The writer's own version line goes, because it names the tool and not
+# the script that made the view.
+proc prepend_comment {path lines} {
+  set channel [open $path r]
+  set body [read $channel]
+  close $channel
+  regsub -line {^(#|/\*) generated-by: .*\n} $body {} body
+  set channel [open $path w]
+  puts -nonewline $channel [join $lines \n]\n$body
+  close $channel
+}
+
 proc corner_slack {corner side} {
   set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {

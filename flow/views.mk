@@ -20,9 +20,18 @@ view_files = $(view_abstract) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 
-.PHONY: views check-views check-views-selftest
+.PHONY: views update-views check-views check-views-selftest
 
 views: $(view_files)
+
+# The abstract and the two timing models are committed, and sign-off checks
+# that the committed copies equal a fresh build.
+VIEWS_COMMITTED := views
+committed_views = $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+
+update-views: $(addprefix $(VIEWS_DIR)/,$(committed_views))
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 # A session prints its summary lines, or the end of its log if it fails.
 define run_views
@@ -56,6 +65,7 @@ check-views: $(view_files)
 # Each copy breaks one view and must fail the check that covers it.
 views_bad = $(VIEWS_CHECK_DIR)/bad
 pin_on_m5 = sed '/PIN wdat_valid$$/,/END wdat_valid$$/ s/LAYER M4/LAYER M5/'
+m7_open = sed '/^  OBS$$/,/^  END$$/ { /LAYER M7 ;/ { N; d } }'
 slow_as_fast = sed 's/$(TOP)_slow/$(TOP)_fast/'
 psel_on_core_clk = sed '/pin("apb_psel")/,/^    }$$/ s/"apb_clk"/"core_clk"/'
 first_net_dropped = awk '/^\*D_NET/ && !done { skip = 1 } !skip; skip && /^\*END/ { skip = 0; done = 1 }'
@@ -74,8 +84,9 @@ check-views-selftest: $(view_files)
 	@rm -rf $(views_bad) && mkdir -p $(views_bad)
 	@for file in $(notdir $(view_files)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(views_bad)/$$file; done
 	$(call views_selftest_case,$(TOP).lef,$(TOP).lef,$(pin_on_m5),lef,lef_edges)
+	$(call views_selftest_case,$(TOP).lef,$(TOP).lef,$(m7_open),lef,lef_obstructions)
 	$(call views_selftest_case,$(TOP)_slow.lib,$(TOP)_fast.lib,$(slow_as_fast),corners,corners)
 	$(call views_selftest_case,$(TOP)_slow.lib,$(TOP)_slow.lib,$(psel_on_core_clk),liberty,arcs_slow)
 	$(call views_selftest_case,$(TOP)_fast.spef,$(TOP)_fast.spef,$(first_net_dropped),parasitics,parasitics_fast)
 	$(call views_selftest_case,$(TOP)_func.sdc,$(TOP)_func.sdc,$(unknown_reference),constraints,constraints_func)
-	@echo "check-views fails on a moved pin, a slow model as fast, a lost arc, a lost net and an unknown pin"
+	@echo "check-views fails on a moved pin, an open M7, a slow model as fast, a lost arc, a lost net and an unknown pin"

@@ -68,8 +68,15 @@ if {$mode ne ""} {
   # from the ports alone.
   set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
   report_parasitic_annotation
+  report_clock_latency -scenes $corner
   puts "views: $corner without the driving cell, setup WNS [corner_slack $corner max] ps,\
     hold WNS [corner_slack $corner min] ps"
-  write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+  set model $views_dir/${design}_$corner.lib
+  write_timing_model -corner $corner -library_name ${design}_$corner $model
+  prepend_comment $model [list \
+    "/* Timing model of $design in the functional mode at the $corner corner, written by" \
+    "   flow/views.tcl (make views) from the routed layout and its extracted parasitics." \
+    "   Estimate: the window and block-buffer SRAM macros have a typical view only, derated" \
+    "   by 10% instead of 5%, so every arc through them is an estimate at this corner. */"]
   puts "views: $corner model and parasitics in [expr {[clock seconds] - $start}] s"
 }

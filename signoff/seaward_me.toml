@@ -7,6 +7,20 @@ synth = "build/synth/seaward_me.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# HAND-OFF VIEWS
+# make views writes them to build/views, and make update-views copies them here.
+[[rebuilt]]
+committed = "views/seaward_me.lef"
+built = "build/views/seaward_me.lef"
+
+[[rebuilt]]
+committed = "views/seaward_me_slow.lib"
+built = "build/views/seaward_me_slow.lib"
+
+[[rebuilt]]
+committed = "views/seaward_me_fast.lib"
+built = "build/views/seaward_me_fast.lib"
+
 # MODES
 [[mode]]
 name = "func"
