@@ -91,6 +91,17 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/image.tcl
 	  || { tail -n 20 $(LAYOUT_DIR)/image.log; exit 1; }
 	@echo "layout: pictures in $@ and $(basename $@)_density.png"
 
+# The README's picture: placed cells coloured by unit, from the final layout.
+.PHONY: picture
+picture: $(BUILD)/pictures/units.png
+
+$(BUILD)/pictures/units.png: $(LAYOUT_DIR)/final.odb flow/settings.tcl flow/unit_picture.tcl flow/unit_picture.py
+	@mkdir -p $(@D)
+	@$(layout_env) DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ \
+	  $(OPENROAD) -no_init -exit flow/unit_picture.tcl > $(@D)/units.log 2>&1 \
+	  || { tail -n 20 $(@D)/units.log; exit 1; }
+	@sed -n '/^units:/,$$p' $(@D)/units.log
+
 # CHECKS
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	@$(layout_env) $(check_script) > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
