@@ -155,3 +155,10 @@ check-running-best-selftest:
 	@$(check_env) CHECK_SDC=$(CHECK_DIR)/selftest/multicycle.sdc $(check_timing) scripts/running_best.tcl \
 	  > $(CHECK_DIR)/selftest/running_best.log 2>&1; \
 	$(call expect_failure,$(CHECK_DIR)/selftest/running_best.log,check-running-best,^FAIL running_best exceptions:)
+
+# EDGES
+# A report for the integration notes, not a check: how far cells and signal
+# wires stay from the north and east edges, where sibling blocks abut.
+.PHONY: edges
+edges: $(CHECK_DEF)
+	@python3 scripts/edge_clearance.py $(CHECK_DEF) $(CHECK_LEF)
