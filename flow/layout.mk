@@ -23,11 +23,24 @@ finish: $(LAYOUT_DIR)/final.odb
 
 eco: $(LAYOUT_DIR)/eco.odb
 
+# STAGE INPUTS
+# Each stage depends on a content stamp of its scripts and settings (see the
+# Makefile), so it reruns when they change in content, not in date.
+stage_hooks = $(wildcard tools/hooks/$(1).tcl)
+stage_inputs_floorplan = flow/floorplan.tcl flow/pdn.tcl flow/scan_insert.tcl flow/pin_order.cfg
+stage_inputs_place = flow/place.tcl flow/scan_stitch.tcl
+stage_inputs_cts = flow/cts.tcl $(call stage_hooks,cts)
+stage_inputs_route = flow/route.tcl $(call stage_hooks,route)
+stage_inputs_finish = flow/finish.tcl flow/gds.py $(call stage_hooks,finish)
+stage_inputs_eco = flow/eco.tcl flow/finish.tcl flow/gds.py $(call stage_hooks,eco)
+
+$(LAYOUT_DIR)/%.stamp: FORCE
+	$(call content_stamp,$(constraint_files) flow/settings.tcl $(stage_inputs_$*),$(LAYOUT_SDC) $(THREADS) $(PNR) $(PLATFORM_DIR))
+
 # STAGES
 # Each stage reads the database of the stage before it and writes its own
 # .odb and .def, so a stage can be rerun alone.
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(constraint_files) flow/settings.tcl flow/floorplan.tcl \
-    flow/pdn.tcl flow/scan_insert.tcl flow/pin_order.cfg
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(LAYOUT_DIR)/floorplan.stamp
 	@test -n "$(PNR)" || { echo "layout: PNR is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: floorplan, log in $(LAYOUT_DIR)/floorplan.log"
@@ -35,8 +48,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(constraint_files) flow/settings.
 	  || { tail -n 40 $(LAYOUT_DIR)/floorplan.log; exit 1; }
 	@cat $(LAYOUT_DIR)/floorplan.rpt
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(constraint_files) flow/settings.tcl flow/place.tcl \
-    flow/scan_stitch.tcl
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/place.stamp
 	@test -n "$(PNR)" || { echo "layout: PNR is not set (tools/tools.mk)"; exit 1; }
 	@echo "layout: place, log in $(LAYOUT_DIR)/place.log"
 	@$(layout_env) $(PNR) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 \
@@ -45,7 +57,6 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb $(constraint_files) flow/se
 
 # From the clock tree on, a stage may have a hook in tools/hooks, and make
 # prints its report up to the first blank line.
-stage_hooks = $(wildcard tools/hooks/$(1).tcl)
 define run_stage
 	@test -n "$(PNR)" || { echo "layout: PNR is not set (tools/tools.mk)"; exit 1; }
 	@echo "layout: $(1), log in $(LAYOUT_DIR)/$(1).log"
@@ -53,25 +64,21 @@ define run_stage
 	  || { tail -n 40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(constraint_files) flow/settings.tcl flow/cts.tcl \
-    $(call stage_hooks,cts)
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/cts.stamp
 	$(call run_stage,cts)
 	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/cts.rpt
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(constraint_files) flow/settings.tcl flow/route.tcl \
-    $(call stage_hooks,route)
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/route.stamp
 	$(call run_stage,route)
 	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/route.rpt
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb $(constraint_files) flow/settings.tcl flow/finish.tcl \
-    flow/gds.py $(call stage_hooks,finish)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/finish.stamp
 	$(call run_stage,finish)
 	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/finish.rpt
 
 # An ECO that changes the design finishes it again, so that final.* hold
 # the repaired layout. eco.odb is touched last to stay newer than them.
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(constraint_files) flow/settings.tcl flow/eco.tcl \
-    flow/finish.tcl flow/gds.py $(call stage_hooks,eco)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/eco.stamp
 	$(call run_stage,eco)
 	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/eco.rpt
 	@if grep -q '^eco changes: 0 nets' $(LAYOUT_DIR)/eco.rpt; then \
