@@ -102,7 +102,7 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/image.tcl
 .PHONY: picture
 picture: $(BUILD)/pictures/units.png
 
-$(BUILD)/pictures/units.png: $(LAYOUT_DIR)/final.odb flow/settings.tcl flow/unit_picture.tcl flow/unit_picture.py
+$(BUILD)/pictures/units.png: $(LAYOUT_DIR)/eco.odb flow/settings.tcl flow/unit_picture.tcl flow/unit_picture.py
 	@mkdir -p $(@D)
 	@$(layout_env) DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ \
 	  $(OPENROAD) -no_init -exit flow/unit_picture.tcl > $(@D)/units.log 2>&1 \

@@ -9,6 +9,9 @@ OPENROAD ?= openroad
 # make -j runs them side by side, THREADS threads each.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_INPUT ?= $(LAYOUT_DIR)/final.odb
+# The ECO rewrites final.odb, so the views wait for it rather than take a
+# final layout that a rerun of finish left without its repairs.
+VIEWS_AFTER ?= $(LAYOUT_DIR)/eco.odb
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
 VIEWS_CHECK_DIR := $(BUILD)/views_check
@@ -43,14 +46,14 @@ define run_views
 	@grep -h '^views:' $(VIEWS_DIR)/$(2).log || true
 endef
 
-$(view_abstract) &: $(VIEWS_INPUT) flow/settings.tcl flow/abstract.tcl
+$(view_abstract) &: $(VIEWS_INPUT) $(VIEWS_AFTER) flow/settings.tcl flow/abstract.tcl
 	$(call run_views,,abstract,flow/abstract.tcl)
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUT) $(wildcard constraints/*.sdc) \
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUT) $(VIEWS_AFTER) $(wildcard constraints/*.sdc) \
     flow/settings.tcl flow/views.tcl $(wildcard tools/hooks/views.tcl)
 	$(call run_views,CORNER=$*,$*,flow/views.tcl)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_INPUT) $(wildcard constraints/*.sdc) flow/settings.tcl flow/views.tcl \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_INPUT) $(VIEWS_AFTER) $(wildcard constraints/*.sdc) flow/settings.tcl flow/views.tcl \
     $(wildcard tools/hooks/views.tcl)
 	$(call run_views,MODE=$*,$*,flow/views.tcl)
 
