@@ -805,6 +805,12 @@ module seaward_me_tb;
     return 1;
   endfunction
 
+  function automatic bit all_searched(int block);
+    for (int t = 1; t < 7; t++)
+      if (!res_words[7 * block + t][51]) return 0;
+    return 1;
+  endfunction
+
   // The build's array rows, from PARAMS
   task automatic read_array_rows(output int rows);
     logic [31:0] data;
@@ -1216,6 +1222,17 @@ module seaward_me_tb;
     compose_frame(picks);
     run_frame();
     report_throughput(4, block_count - 4, 0);
+
+    // One block that searches every reference, repeated. Each block is then a whole period,
+    // and no reference-0 search can run early, so every block of the steady part is held to
+    // the bound on its own. A later block's survivors taken first would bunch the results.
+    load_case("projection");
+    if (!all_searched(0)) fatal("block 0 of case projection does not search every reference");
+    picks = '{};
+    for (int i = 0; i < 14; i++) picks.push_back(0);
+    compose_frame(picks);
+    run_frame();
+    for (int b = 3; b < block_count - 3; b++) report_throughput(b, b + 1, 0);
 
     // Rank 1 can be known from the seed rows 8 to 23 of the sixth projected window, while
     // the rest of that window is still to come. Holding those rows back must only cost time.
