@@ -160,13 +160,15 @@ apb_reset     short                    APB reset alone in mid-frame: results, BU
                                        test_mode
 schedule      drops, projection        40 blocks without a survivor back to back at     throughput, seed rows ahead of a
                                        most 256 x 16 / R cycles per searched            complete window, decisions of two
-                                       reference; rows 24 to 31 of reference-6          blocks in one cycle
-                                       windows held back 200 to 400 cycles; drops
-                                       blocks 0 to 3 at every latency from 56 to 70
-                                       cycles
+                                       reference; 14 copies of a block that searches    blocks in one cycle, survivors of
+                                       every reference, each of blocks 3 to 10 at most  the older block first
+                                       256 x 16 / R cycles per searched reference;
+                                       rows 24 to 31 of reference-6 windows held back
+                                       200 to 400 cycles; drops blocks 0 to 3 at every
+                                       latency from 56 to 70 cycles
 ============= ======================== ================================================ =========================================
 
-The schedule run builds its first and last frames from blocks of a case,
+The schedule run builds its first, second and last frames from blocks of a case,
 and the interleave run its second frame. A block's beats depend on its own
 descriptor and pixels alone, so blocks can be repeated and reordered, each
 with the beats of the case. The last flag is moved to the frame's last
@@ -187,6 +189,14 @@ could change a result or cost time:
   Every block has one search, so the figure is taken over blocks 4 to 35
   without regard to the three-block period of the frame, and no ``FIGURE``
   lines are printed.
+- The second frame is block 0 of the projection case sent 14 times. It
+  searches every reference, so its rank 1 is always decided before the array
+  needs work and no reference-0 search runs early. Each block is then a whole
+  period of the frame, and blocks 3 to 10 are each held to the bound on their
+  own (1,792 cycles from one first beat to the next at 16 rows). A schedule
+  that let the survivors of the newer block in flight run ahead of those of
+  the older one would bunch the first beats, and some block would exceed the
+  bound.
 - The seed unit takes rows 8 to 23 of a projected window, so rank 1 can be
   known while rows 24 to 30 of the sixth window are still to come. Holding
   those rows back for 200 to 400 cycles leaves the array idle with a decided
@@ -338,6 +348,13 @@ counts. The backpressure run reaches nine after 5 beats at 16 rows and 7 at
 register. The twelve runs take about 18 s together at 16 rows and 26 s at
 8 rows, slowcache being the longest at 3.8 s and 6.5 s.
 
+With the frame of one repeated block added to the schedule run, the twelve
+runs pass at both row counts at commit 1a4f008. ``tb/run_bench.sh`` printed
+14.4 s for the twelve runs together at 16 rows and 23.4 s at 8 rows, the
+schedule run taking 2.8 s and 3.7 s. The schedule run printed 1,792 cycles
+for each of blocks 3 to 10 of that frame at 16 rows and 3,584 at 8 rows,
+exactly the bound.
+
 What is not checked
 -------------------
 
@@ -354,7 +371,8 @@ What is not checked
   reference-0 window is requested are not visible at the ports, other than
   as the order of requests, which is free, and as throughput. A placement or
   request rule that only changes that order is caught only when it costs
-  cycles in the no-survivor frame of the schedule run or changes a result.
+  cycles in one of the two throughput frames of the schedule run or changes
+  a result.
 - Before the second rising ``core_clk`` edge after ``core_rst_n`` falls,
   the handshake outputs are not checked to hold their values. The APB side
   checks ``apb_pready`` there.
