@@ -4,10 +4,13 @@ Integration of seaward_me
 seaward_me is delivered as one flat ASAP7 hard macro for each encode pipe.
 It meets the reference cache, the block source and mode decision on its west
 edge, takes the APB, clocks, resets and test signals on its south edge, and
-abuts the sibling pipes on its north and east edges. The trial synthesis
-gives a die of 167.454 by 234.630 um. The outline follows the netlist
-until RTL freeze, when it is frozen, so the sizes and pin positions below
-can still move until then.
+abuts the sibling pipes on its north and east edges. The die is
+167.886 x 235.170 um (39,481.8 um2), frozen with the RTL, and the core sits
+2.16 um (eight rows) inside it on every side.
+
+The figures below come from the layout recorded as "Views and the recorded
+sign-off" in ``runs/``, built from the committed scripts of the commit given
+there.
 
 Views
 -----
@@ -15,60 +18,110 @@ Views
 ============================== ==========================================================
 view                           contents
 ============================== ==========================================================
-GDS                            the layout, with the standard cells and the SRAM macros
-                               merged in
+GDS                            the layout with the standard cells merged in
 LEF                            outline, signal pins on M4 and M5, supply pins on M9,
-                               obstructions
+                               obstructions on M1 to M8
 Liberty at SS and FF           timing of the ports in the func mode, at SS (0.63 V,
-                               100 C) and at FF
+                               100 C) and at FF (0.77 V, 0 C)
 netlist                        Verilog of the routed block, with the scan chains and the
-                               clock trees
-SPEF                           parasitics of the routed block
+                               clock trees, functional and with supplies
+SPEF at SS and FF              parasitics of the routed block
 SDC, func and shift            the constraints of each mode
 ============================== ==========================================================
 
 ``make views`` writes them into ``build/views/`` from the final database,
-and ``make check-views`` holds them to the layout (pins, edges, arcs,
-corners, parasitics).
+and ``make check-views`` holds them to the layout (pins, edges,
+obstructions, arcs, corners, parasitics, constraints). The LEF and the two
+Liberty models are also committed in ``views/``. Sign-off rebuilds them
+and compares the committed copies with the fresh ones, and ``make
+update-views`` renews the copies after a layout change. Each view starts
+with a comment that names the script that wrote it.
 
-Two notes on their contents:
+Notes on their contents:
 
-- ``constraints/func.sdc`` and ``constraints/shift.sdc`` count the port
-  delays from the mean clock arrival at the registers, through a procedure
-  of the sign-off installation. The handed-off SDC will carry the reference
-  pin that this procedure picks, so that it reads without the installation.
-- The SRAM macros have typical-only timing views, which the constraints
-  derate by 10% in place of 5%. Every figure that includes a macro path is
-  an estimate.
+- The SRAM macros stay as the kit provides them. The kit's window and block
+  buffer macros have an abstract and a typical timing view but no layout,
+  so the GDS holds them as empty cells, which the chip's GDS must fill from
+  the memory supplier's layout.
+- The macros have typical-only timing, which the constraints derate by 10%
+  in place of 5%. Every figure that includes a macro path is an estimate,
+  and the Liberty models say so in their first lines.
+- The Liberty models are written without the driving cell on the inputs,
+  because the model would otherwise add that cell's delay to every arc.
+  The chip's own drivers then time the ports.
+- The handed-off SDC names the register clock pin from which the port
+  budgets count, so it reads without the sign-off installation.
 
 Pins and edges
 --------------
 
-- West edge: 487 pins on M4 at a pitch of 0.432 um, north to south
-  ``wdat``, ``blk``, ``wreq`` and ``res``, each bus in the bit order of the
-  reference cache and of mode decision, as ``flow/pin_order.cfg`` lists
-  them. The chip connects each bus straight across, with no reordering.
-- South edge: the other 119 signal pins on M5. These are the APB (81), the
-  clocks and resets (4) and the test pins (34), with the APB and the test
-  pins in groups.
-- North and east edges: no pins, so that sibling pipes abut.
+==================== ======= =============================================================
+edge                 layer   pins
+==================== ======= =============================================================
+west                 M4      487 pins at a pitch of 0.432 um, from y = 222.528 um
+                             (``wdat_valid``) down to y = 12.576 um (``res_data[63]``)
+south                M5      119 pins from x = 46.752 um (``core_rst_n``) to
+                             x = 135.072 um (``apb_clk``)
+north and east       --      none
+==================== ======= =============================================================
 
-M1 to M7 carry the block's signals and M8 and M9 its power grid. We have
-not planned any chip routing across the block.
+The west pins come north to south as ``wdat``, ``blk``, ``wreq`` and
+``res``, each bus in the bit order of the reference cache and of mode
+decision, as ``flow/pin_order.cfg`` lists them. The chip connects each bus
+straight across, with no reordering. The south edge holds, west to east,
+``core_rst_n``, ``core_clk``, ``apb_rst_n``, the test pins (``scan_en``,
+``scan_in``, ``scan_out``, ``test_mode``) and the APB, with ``apb_clk``
+last.
+
+M1 to M7 carry the block's signals and M8 and M9 its power grid. The chip
+routes nothing across the block. The LEF therefore blocks M1 to M8 over
+the whole die and leaves M9 to the supply pins.
+
+Abutment
+~~~~~~~~
+
+Sibling pipes abut on the north and east edges. ``make edges`` measured on
+the final layout how far the block's own shapes stay from those edges
+(wire centre lines):
+
+================== ============ ===========
+shapes             from north   from east
+================== ============ ===========
+cells and macros   2.160 um     2.160 um
+M1 and M2 wires    2.205 um     2.295 um
+M3 wires           1.782 um     2.313 um
+M4 wires           1.686 um     2.313 um
+M5 wires           1.686 um     3.282 um
+M6 wires           0.594 um     3.282 um
+M7 wires           0.594 um     4.414 um
+================== ============ ===========
+
+The window macros' tops meet the north core edge, and the east column of
+macros is flush with the east core edge, so the 2.16 um margin is all that
+separates them from the neighbour. The M9 supply straps run the full height
+of the die and end on the north and south edges, so blocks stacked north to
+south continue each other's straps. Across the east edge the strap pitch
+is not kept: the last VDD strap of the block is 4.83 um from the edge and
+the first of the eastern neighbour 3.66 um from its west edge.
 
 Supply
 ------
 
-VDD and VSS are the block's M9 straps. They are 1 um wide, with a VDD and a
-VSS strap in every 7.2 um, and run over the full height of the die (45
-straps in the first placement run). The chip's grid lands on them.
+The supply pins are the block's M9 straps, 1 um wide, with a VDD and a VSS
+strap in every 7.2 um: 23 VDD straps (the first at x = 3.66 um) and 22 VSS
+straps (the first at x = 7.26 um). Narrow M8 straps (0.1 um, every 28 rows)
+and stacked vias join them to the M1 and M2 rails, and the macros have
+their own stacks from M4. The chip's grid lands on the M9 straps.
 
-The block is held to a static drop of 3% per rail, from its M9 straps to the
-cells, with 3 mW for each window macro and 1 mW for each block buffer macro
-in the analysis. This is the block's share of the IR-drop limit. The drops
-of the chip grid and of the block add, so the chip grid's drop down to the
-straps must fit in what the chip's total leaves after the block's 3%. IR
-drop has not been analysed yet.
+The block is held to a static drop of 3% of the supply on each rail, from
+its M9 straps to the cells, with 3 mW for each window macro and 1 mW for
+each block-buffer macro in the analysis. This is the block's share of the
+chip's IR-drop limit: the drop of the chip grid down to the straps adds to
+it, and must fit in what the chip's total leaves after the block's 3%.
+Sign-off measured 2.43% (17.0 mV) on VDD and 2.04% (14.3 mV) on VSS, both
+worst at the west block-buffer macro, with 143.4 mW of total power on the
+workload at TT. The straps were taken as ideal sources, so the chip grid's
+own drop is not in these figures.
 
 Clocks
 ------
@@ -83,8 +136,26 @@ clock        period    in shift   drives
 The two clocks are asynchronous, and the block needs no phase or frequency
 relation between them. Every crossing is synchronized inside the block, and
 the block's constraints bound the crossing paths at 667 ps. The chip's
-timing must treat the two clocks as asynchronous. The insertion delay of
-each tree will come with the Liberty views, once the trees are built.
+timing must treat the two clocks as asynchronous.
+
+Insertion delay from the clock pin to the register clock pins, with the
+routed parasitics and no driving cell on the clock pin. The spread is the
+latest arrival less the earliest.
+
+============ ======= ===================== ========
+clock        corner  insertion delay       spread
+============ ======= ===================== ========
+``core_clk`` SS      214.3 to 295.8 ps     81.5 ps
+``core_clk`` FF      130.3 to 181.7 ps     51.4 ps
+``apb_clk``  SS      69.0 to 85.2 ps       16.3 ps
+``apb_clk``  FF      43.5 to 54.2 ps       10.7 ps
+============ ======= ===================== ========
+
+These are the rising-edge figures that the view sessions print (``make
+views``, ``build/views/slow.log`` and ``fast.log``). The SRAM clock pins
+hang on the register tree of ``core_clk`` and are counted with it. The
+Liberty models carry the same latencies in their port arcs, so a chip that
+balances its own tree against the models sees them.
 
 Resets
 ------
@@ -94,6 +165,9 @@ active low and may be asserted at any time.
 
 - Each reset may be asserted alone. The other domain keeps running, and the
   outcome at the ports and in STATUS is given in the interface document.
+  An engine reset aborts the frame, and STATUS then reads ABORT and
+  CORE_RESET. An APB reset alone returns the registers to reset while a
+  running frame goes on with its captured configuration.
 - The block sets no minimum width of its own. The synchronizer is cleared
   asynchronously, so any pulse that clears it, of one clock cycle or less,
   starts the full reset of the domain and is seen by the other domain. The
@@ -108,7 +182,9 @@ active low and may be asserted at any time.
   transfers.
 - The cache's return of window rows must be reset with ``core_rst_n``, so
   that no row of a request accepted before an engine reset arrives after it.
-- In ``test_mode`` both resets go straight from their pins to their domains.
+- With ``test_mode`` at 1 both resets go straight from their pins to their
+  domains, bypassing the synchronizers, so that a tester controls reset in
+  capture. In the functional mode ``test_mode`` must be held at 0.
 
 Cache latency
 -------------
@@ -118,14 +194,12 @@ cache returns the first row of a window at most 32 cycles after its request
 is accepted and the other rows on consecutive cycles, ``wreq_ready`` is 1
 when a request is offered, and mode decision takes every result beat at
 once. The chain that this latency sets has 1 cycle of margin, as the
-specification derives under Schedule and throughput. In the workload
-run on the case of commit 7e7ee2d a latency of 33 cycles cost nothing, and
-34 cycles cost 2 cycles once in the frame. A slower or gapped cache gives
-the same results at a lower throughput, which the slowcache run checks at
-60 to 100 cycles.
+specification derives under Schedule and throughput. A slower or gapped
+cache gives the same results at a lower throughput, which the slowcache run
+checks at 60 to 100 cycles.
 
-Scan
-----
+Scan and test
+-------------
 
 ====================================== ========================================================
 port                                   use
@@ -136,20 +210,25 @@ port                                   use
 ``scan_in[15]``, ``scan_out[15]``      chain 15, on ``apb_clk``
 ====================================== ========================================================
 
-In the func mode ``scan_en`` and ``test_mode`` must be held at 0. In the
-shift mode both are 1 and both clocks run at 10 ns. Every stage of a chain
-inverts, because the scan flip-flops have only an inverting output. In the
-first placement run the ``core_clk`` chains held 1,182 or 1,183 flip-flops
-and the ``apb_clk`` chain 652.
+A tester holds ``test_mode`` at 1 throughout, sets ``scan_en`` to 1 and
+runs both clocks at 10 ns to shift, then drops ``scan_en`` for the capture
+cycles. Chains 0 to 14 hold 1,386 or 1,387 flip-flops each and chain 15
+holds 652, so a load takes 1,387 shift cycles and both clocks shift
+together. Every stage of a chain inverts, because the scan flip-flops have
+only an inverting output, so pattern generation must count the inversions
+of each chain. The shift mode's port budgets are 40% of 10 ns on every
+port. The chain counts come from ``make checks``, which shifts a pattern
+through every chain of the routed netlist.
 
 Port budgets
 ------------
 
 A budget is the delay outside the block, counted from the mean clock arrival
-at the block's registers. The time left inside is the period less the setup
-uncertainty and the budget, before the clock-to-output or the setup of the
-register. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with
-5 fF.
+at the block's registers, so that the insertion delay above does not come
+out of it. The time left inside is the period less the setup uncertainty
+and the budget, before the clock-to-output or the setup of the register.
+In the block's own timing every port is driven by a ``BUFx4_ASAP7_75t_L``
+and loaded with 5 fF.
 
 ====================== ======== ======== ============= ===================================
 ports                  input    output   left inside   between pin and register
@@ -165,16 +244,29 @@ ports                  input    output   left inside   between pin and register
 every port in shift    4.0 ns   4.0 ns   about 6 ns    --
 ====================== ======== ======== ============= ===================================
 
-Not yet done
+The reset pins have no budget in the functional mode. They are timed by a
+maximum delay of 667 ps from the pin to the asynchronous pins of their
+synchronizers, with no removal check, because the synchronizers time the
+release themselves.
+
+Known limits
 ------------
 
-- The block is not signed off. The second whole sign-off run, on the RTL
-  with tagged block entries, passed timing in both modes at SS, TT and FF,
-  IR drop, routing, DRC, LVS, equivalence and the crossing check, and left
-  the mutant check open at 23 of 30 mutants. ``signoff/pending`` lists it.
-- The views are built from the routed layout by ``make views`` and passed
-  ``make check-views`` (15 items) on the second routed layout, but none is
-  committed as a reference, so sign-off's rebuilt check has nothing to
-  compare yet.
-- The PARAMS register at 0x02C reads the build's ``ARRAY_ROWS``, so that
-  software and the testbench can tell an R = 8 build from an R = 16 one.
+- The throughput is exactly 256 cycles per searched reference at R = 16 in
+  the workload run, with no margin, and the cache chain has 1 cycle of
+  margin.
+- Macro timing is typical-only and derated, so macro paths are estimates.
+- The block was signed off with the kit's SRAM abstracts, which have no
+  layout, so DRC and LVS did not look inside the macros.
+
+What was measured
+-----------------
+
+Every figure above comes from the layout built from an empty build folder
+at eight threads and recorded as "Views and the recorded sign-off" in
+``runs/``: the whole sign-off of commit 22b4e2b ended in SIGNOFF PASS, with
+setup +17.7 ps at SS and hold +8.2 ps at FF in the func mode, and the
+project's own checks passed on the same layout. The insertion delays come
+from the view sessions of that layout, the edge distances from ``make
+edges``, the chain lengths from ``make checks``, and the pin positions from
+the committed LEF.

@@ -63,3 +63,21 @@ figure.
      - 0
      - 0
      - 27,247
+   * - :doc:`06_views_and_record` (finish rerun without the ECO)
+     - e55f9db
+     - sign-off, failed electrical
+     - +12.5 (SS, extracted)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 27,236
+   * - :doc:`06_views_and_record`
+     - 22b4e2b
+     - sign-off, SIGNOFF PASS
+     - +12.5 (SS, extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 27,247

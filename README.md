@@ -8,36 +8,49 @@ programmed margin of the best. It is a flat ASAP7 hard macro for 1.5 GHz with
 eight 64x256 window macros and two 64x64 block-buffer macros, and the
 transcoding chip carries eight of them.
 
-<img src="runs/final.png" width="300" alt="routed seaward_me: two columns of window macros around the array channel, block buffers by the west pin wall">
+<img src="runs/units.png" width="400" alt="seaward_me: placed cells coloured by unit; the array fills the channel between two columns of window macros, the block buffers sit by the west pin wall, result, projection and registers along the south edge">
+
+The picture shows the placed cells of the final layout coloured by unit
+(array blue, seeds and cost orange, result red, scheduler and fetch teal,
+projection green, registers yellow, block and window control purple), with
+the ten macros outlined and the west and south pins in black. `make picture`
+draws it from the final layout (`flow/unit_picture.tcl`).
 
 ## Targets and results
 
-The RTL was frozen at commit dc2ca39 and changed after it for three reasons
+The RTL was frozen at commit dc2ca39 and changed after it for four reasons
 from reports (see the specification, Outline). Layout and sign-off figures
-come from the run recorded as "Tagged block entries and a second whole
-sign-off" in `runs/` (RTL of eda53b4, flow of 871f3fe); the records give the
-reports behind them.
+come from the run recorded as "Views and the recorded sign-off" in `runs/`,
+made from commit 22b4e2b (RTL of eda53b4). The records give the reports
+behind them, and `runs/signoff.csv` holds the recorded figures.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS, shift +506 ps; flow +12.5 ps | met |
-| hold at FF | slack >= 0 | sign-off +8.2 ps at FF in both modes | met |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS (+143.6 at TT, +175.6 at FF), shift +506.5 ps; flow +12.5 ps | met |
+| hold at FF | slack >= 0 | sign-off +8.2 ps at FF in both modes (+13.1 at TT, +17.0 at SS) | met |
 | `running_best` group at SS | slack >= 0, no exception | +61.2 ps on the routed layout, no exception touches it (own check) | met |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 and 512.0 at R = 8 on a periodic frame of random blocks (bench workload) | met, no margin |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 and 512.0 at R = 8 on a periodic frame of random blocks (bench workload), and on every block of a repeated block that searches every reference (schedule run) | met, no margin |
 | IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
-| power | -- | 143.4 mW on the workload at 667 ps, TT (estimate: the SRAM views are typical only) | -- |
+| power | -- | 143.4 mW on the workload at 667 ps, TT, of which 75.8 mW in the macros (estimate: the SRAM views are typical only) | -- |
 | die area | at most 39,482 um2 | 39,481.8 um2 (die 167.886 x 235.170 um) | met |
 | SLVT share | <= 28% of cells | 4.6% of 85,479 cells (own check) | met |
 | utilization | 62% start | 72.2% after routing (own check) | -- |
-| scan | 16 chains, balanced within one clock | 15 chains of 1,386 or 1,387 flip-flops on core_clk, one of 652 on apb_clk; every chain flushed on the routed netlist (own check) | met |
-| pins | 487 west in bit order, rest south | floorplan checks pass | met |
+| scan | 16 chains, balanced within one clock | 15 chains of 1,386 or 1,387 flip-flops on core_clk, one of 652 on apb_clk; every chain shifted through on the routed netlist (own check) | met |
+| pins | 487 west in bit order, rest south | floorplan checks and the LEF check pass | met |
 | layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
 | size | about 80,000 placed instances | 67,562 synthesized, 85,479 placed | -- |
 | routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | met |
 | crossings | every crossing with its scheme | reset, synchronizer and qualified schemes pass in func | met |
-| mutants | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 on the bench of that run | open |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 (one more proved equivalent), 16 of 20 in control logic | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record written from that run | met |
 
 ## What is closed and what is open
+
+The block is signed off: the whole sign-off of commit 22b4e2b, run on a
+layout rebuilt from an empty build folder, ended in SIGNOFF PASS, and the
+project's own checks (scan shift through every chain, the four-state reset
+simulation, Vt mix, utilization, port-register clocks and `running_best`)
+passed on the same layout. `signoff/pending` is empty.
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`), the reference model and its cases, the self-checking testbench
@@ -45,14 +58,14 @@ Closed: the specification, interface, review table and integration notes
 the constraints for both modes, synthesis, equivalence of the synthesized
 and the routed netlists with the RTL, floorplan, power grid, scan insertion
 and stitching, placement, clock trees, routing, fill, the GDS, the ECO
-stage and the hand-off views. The reset crossing passes since the test-mode
-bypass was built from kit cells.
+stage, the hand-off views (the LEF and the two timing models committed in
+`views/` and proved equal to a fresh build) and the layout picture.
 
-Open, listed in `signoff/pending`: the mutant check, drawn anew from the
-changed RTL, caught 23 of 30 mutants against a bar of 26. The last whole
-sign-off run also failed its record, which still held the first route's
-figures. The design is not signed off: no whole sign-off run has given
-SIGNOFF PASS.
+Open: the release run of 1.0 (`signoff run --release`) is in progress from
+this commit and is not yet recorded. Four mutants of the main draw survive
+within the bar, and the verification notes give the reason for each. The
+SRAM macros have typical-only timing, so every macro path, the power and the
+IR drop are estimates.
 
 ## Running
 
@@ -70,8 +83,11 @@ ends on a count.
 
 `make signoff` rebuilds everything from the RTL to the GDS, runs the ECO,
 writes the views, runs the whole sign-off and the project's own checks.
-Other targets: `make synth`, `make place`, `make finish`, `make views`,
-`make checks`, `make bench`, `make equivalence`.
+Other targets: `make synth`, `make place`, `make finish`, `make eco`,
+`make views` (and `make update-views` to renew the committed ones),
+`make check-views`, `make checks`, `make picture`, `make edges`,
+`make bench`, `make equivalence`. A stage reruns when the content of its
+inputs changes.
 
 ## Tools
 
@@ -90,9 +106,10 @@ provides the cells and macro views.
 | `tb/` | the testbench, scan and reset benches, macro and clock-gate models |
 | `model/`, `tests/cases/` | reference model and the generated bench cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO and view stages, pin order |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order |
+| `views/` | the committed LEF abstract and the SS and FF timing models |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `scripts/` | own checks and the CI steps |
+| `scripts/` | own checks, reports and the CI steps |
 | `doc/` | specification, interface, integration notes, review table, bench, model and check notes |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the layout picture |
