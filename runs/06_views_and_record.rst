@@ -82,6 +82,13 @@ took 55 minutes and ended::
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS seaward_me: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The release run, ``signoff run signoff/seaward_me.toml -j 8 --release`` on
+commit 5477558 (the record added, the layout unchanged), took 53 minutes
+and ended::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS seaward_me: 30 passed; not applicable: frozen, antenna, levels, faults
+
 ``make checks`` on the same layout passed its six checks: every scan chain
 shifted through (15 chains of 1,386 or 1,387 flip-flops and one of 652),
 the four-state reset simulation on the RTL and the routed netlist, SLVT

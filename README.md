@@ -42,7 +42,7 @@ behind them, and `runs/signoff.csv` holds the recorded figures.
 | routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | met |
 | crossings | every crossing with its scheme | reset, synchronizer and qualified schemes pass in func | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 (one more proved equivalent), 16 of 20 in control logic | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record written from that run | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record written from that run; the release run passed 30 with the record compared | met |
 
 ## What is closed and what is open
 
@@ -61,11 +61,15 @@ and stitching, placement, clock trees, routing, fill, the GDS, the ECO
 stage, the hand-off views (the LEF and the two timing models committed in
 `views/` and proved equal to a fresh build) and the layout picture.
 
-Open: the release run of 1.0 (`signoff run --release`) is in progress from
-this commit and is not yet recorded. Four mutants of the main draw survive
+Release 1.0 is this layout: `signoff run --release` on commit 5477558
+ended in SIGNOFF PASS (30 passed, the record compared 18 of 18 figures).
+Later commits change only documents.
+
+Open: nothing in `signoff/pending`. Four mutants of the main draw survive
 within the bar, and the verification notes give the reason for each. The
-SRAM macros have typical-only timing, so every macro path, the power and the
-IR drop are estimates.
+SRAM macros have typical-only timing and no layout in the kit, so every
+macro path, the power and the IR drop are estimates, and DRC and LVS did
+not look inside the macros.
 
 ## Running
 
