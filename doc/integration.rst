@@ -32,10 +32,10 @@ SDC, func and shift            the constraints of each mode
 ``make views`` writes them into ``build/views/`` from the final database,
 and ``make check-views`` holds them to the layout (pins, edges,
 obstructions, arcs, corners, parasitics, constraints). The LEF and the two
-Liberty models are also committed in ``views/``. Sign-off rebuilds them
-and compares the committed copies with the fresh ones, and ``make
-update-views`` renews the copies after a layout change. Each view starts
-with a comment that names the script that wrote it.
+Liberty models are also committed in ``views/``. ``make signoff`` builds
+them again and sign-off compares the committed copies with the fresh ones,
+and ``make update-views`` renews the copies after a layout change. The
+committed views start with a comment that names the script that wrote them.
 
 Notes on their contents:
 
@@ -119,7 +119,7 @@ each block-buffer macro in the analysis. This is the block's share of the
 chip's IR-drop limit: the drop of the chip grid down to the straps adds to
 it, and must fit in what the chip's total leaves after the block's 3%.
 Sign-off measured 2.43% (17.0 mV) on VDD and 2.04% (14.3 mV) on VSS, both
-worst at the west block-buffer macro, with 143.4 mW of total power on the
+worst at the block-buffer macro ``u_block.u_rf_left``, with 143.4 mW on the
 workload at TT. The straps were taken as ideal sources, so the chip grid's
 own drop is not in these figures.
 
@@ -153,9 +153,7 @@ clock        corner  insertion delay       spread
 
 These are the rising-edge figures that the view sessions print (``make
 views``, ``build/views/slow.log`` and ``fast.log``). The SRAM clock pins
-hang on the register tree of ``core_clk`` and are counted with it. The
-Liberty models carry the same latencies in their port arcs, so a chip that
-balances its own tree against the models sees them.
+hang on the register tree of ``core_clk`` and are counted with it.
 
 Resets
 ------
@@ -216,7 +214,8 @@ cycles. Chains 0 to 14 hold 1,386 or 1,387 flip-flops each and chain 15
 holds 652, so a load takes 1,387 shift cycles and both clocks shift
 together. Every stage of a chain inverts, because the scan flip-flops have
 only an inverting output, so pattern generation must count the inversions
-of each chain. The shift mode's port budgets are 40% of 10 ns on every
+of each chain. Chains 3, 7, 11 and 14 have 1,387 stages and invert from
+``scan_in`` to ``scan_out``, and the others do not. The shift mode's port budgets are 40% of 10 ns on every
 port. The chain counts come from ``make checks``, which shifts a pattern
 through every chain of the routed netlist.
 
