@@ -89,7 +89,13 @@ and ended::
    PASS  record       18 of 18 items passed
    SIGNOFF PASS seaward_me: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``make checks`` on the same layout passed its six checks: every scan chain
+Last, ``make signoff THREADS=8`` on a fresh clone of ee87184 with an empty
+build folder rebuilt everything from the RTL (synthesis, layout, ECO and
+views in about ten minutes) and ended in SIGNOFF PASS with 30 checks
+passed, the record compared 18 of 18 with equal figures, and the
+committed views equal to the fresh ones. Its own checks passed 6 of 6.
+
+``make checks`` on the layout of the recorded run passed its six checks: every scan chain
 shifted through (15 chains of 1,386 or 1,387 flip-flops and one of 652),
 the four-state reset simulation on the RTL and the routed netlist, SLVT
 4.6% of 85,479 cells, utilization 72.2%, the port-register clocks, and

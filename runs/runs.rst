@@ -81,3 +81,12 @@ figure.
      - 0
      - 0
      - 27,247
+   * - :doc:`06_views_and_record` (clean clone, make signoff)
+     - ee87184
+     - sign-off, SIGNOFF PASS
+     - +12.5 (SS, extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 27,247

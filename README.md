@@ -63,7 +63,9 @@ stage, the hand-off views (the LEF and the two timing models committed in
 
 Release 1.0 is this layout: `signoff run --release` on commit 5477558
 ended in SIGNOFF PASS (30 passed, the record compared 18 of 18 figures).
-Later commits change only documents.
+Later commits change only documents. `make signoff THREADS=8` on a fresh
+clone of ee87184 with an empty build folder gave SIGNOFF PASS again, with
+equal figures, and the own checks passed.
 
 Open: nothing in `signoff/pending`. Four mutants of the main draw survive
 within the bar, and the verification notes give the reason for each. The
