@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 # DESIGN
 TOP := seaward_me
 BUILD := build
-THREADS ?= 4
+THREADS ?= 8
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_SDC := constraints/core.sdc
 DESIGN_JSON := design.json
@@ -53,13 +53,24 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# The whole sign-off: every stage from the RTL to the GDS, the ECO, the
-# views, the command's run and the project's own checks.
-.PHONY: signoff
-signoff:
+# The whole sign-off of both releases. Release 1.0: every stage from the
+# RTL to the GDS, its views, the command's run and the own checks. Release
+# 1.1: the functional ECO on 1.0's final database, its views, its own
+# configuration's run and the same checks on its layout.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)-searched.toml
+
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1
+
+signoff-1.0:
 	$(MAKE) eco views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) checks
+
+signoff-1.1: signoff-1.0
+	$(MAKE) eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-searched
+	$(MAKE) eco-checks
 
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
@@ -75,3 +86,4 @@ ci:
 include flow/layout.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco.mk
