@@ -96,10 +96,11 @@ $(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/functional.odb
 eco-layout: $(ECO_LAYOUT)/eco.odb
 
 # VIEWS
-# The frozen flow's view rules, run on the ECO's database. -o keeps make
-# from rebuilding that database with the frozen flow's layout rules.
-ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_LAYOUT) \
-  VIEWS_AFTER=$(ECO_LAYOUT)/eco.odb -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/eco.odb
+# The frozen flow's view rules, run on the ECO's database. LAYOUT_DIR stays
+# the frozen one, so that no layout rule of the frozen flow takes over the
+# ECO's database.
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_DIR=$(LAYOUT_DIR) \
+  VIEWS_INPUT=$(ECO_LAYOUT)/final.odb VIEWS_AFTER=$(ECO_LAYOUT)/eco.odb
 
 eco-views: $(ECO_LAYOUT)/eco.odb
 	@$(ECO_VIEWS_MAKE) views

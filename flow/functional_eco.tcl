@@ -99,7 +99,8 @@ foreach entry $eco_new_registers {
     set master [regsub $scan_flop_pattern $master $scan_flop_replacement]
     lappend scan_flops $name
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  # The database keeps the netlist's escaped brackets in register names.
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name ($master)"
   }
