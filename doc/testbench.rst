@@ -49,6 +49,7 @@ slowcache      60 to 100               80% rows, 50% ready, with    always 1    
                                        pauses
 stress         4 to 160                bursts                       bursts                 bursts
 core_reset     32                      rows every cycle, 70% ready  50% of cycles          every cycle
+apb_reset      32                      rows every cycle, 70% ready  50% of cycles          50% of cycles
 schedule       32, then 56 to 70       every cycle, with pauses     always 1               every cycle
 others         32                      every cycle                  always 1               every cycle
 ============== ======================= ============================ ====================== ==================
@@ -63,6 +64,12 @@ In two resets of the core_reset run ``wreq_ready`` is held at 0 from START
 until the reset, so that a window request waits when the pin falls. In the
 schedule run the rows of every reference-6 window pause after row 23, and
 in the slowcache run those of one reference-6 window in five (see Runs).
+
+After every engine reset ``res_ready`` and ``wreq_ready`` are 1 from the
+first cycle after ``core_rst_n`` rises until the first result beat and the
+first request have been taken, and the block source offers the frame's first
+beat from that cycle. Each port is therefore used at the first edge at which
+the engine may take or offer a transfer again.
 
 Once block 40 of the backpressure run has entered, ``res_ready`` is held
 at 0 until eight blocks are outstanding, which fills the result slots. Beats
@@ -106,6 +113,12 @@ begin from random state.
   of the apb_reset run that are given in normal mode.
 - ``blk_ready``, ``wreq_valid`` and ``res_valid`` are 0 from three core cycles
   after ``core_rst_n`` falls until it rises, and stay 0 until the next START.
+- Up to the second rising ``core_clk`` edge after ``core_rst_n`` falls, the
+  core ports work as outside reset, if the fall comes five or more cycles
+  after the previous rise. ``blk_ready``, ``wreq_valid`` and ``res_valid``
+  keep, up to the first edge, the values they had as the pin fell. At the
+  first and the second edge the handshake rules above hold, and a block
+  beat, request or result beat taken there counts and is checked.
 - Counted in edges of the domain's own clock, the handshake outputs
   (``apb_pready`` on the APB side) are 0 when sampled before the third rising
   edge after the pin falls and before every later edge up to the fourth
@@ -150,12 +163,15 @@ apb           short                    register map, read back, W1C, unmapped   
                                        reads 16 or 8 and ignores writes without
                                        ``apb_pslverr``
 core_reset    short                    engine reset in mid-traffic, right after the     reset of one domain alone, handshake
-                                       frame's last beat, as a one-cycle pulse, while   outputs gated by reset, reset bypass in
-                                       a block beat and a request are offered, and the  test_mode
-                                       same in test_mode; ABORT, CORE_RESET and BUSY;
-                                       frame run again
-apb_reset     short                    APB reset alone in mid-frame: results, BUSY      reset of one domain alone, reset bypass
-                                       until the end, START refused, reset values,      in test_mode
+                                       frame's last beat, as a one-cycle pulse, while   outputs gated by reset at edge 2 and
+                                       a block beat and a request are offered, with     not before, reset bypass in test_mode
+                                       every port in use and transfers at edges 1
+                                       and 2, and the same in test_mode; ABORT,
+                                       CORE_RESET and BUSY; frame run again with
+                                       each port used at its first chance
+apb_reset     short                    APB reset alone in mid-frame with rows going     reset of one domain alone, reset bypass
+                                       in: results, block beats taken during it, BUSY   in test_mode
+                                       until the end, START refused, reset values,
                                        no false start; APB reset while idle and in
                                        test_mode
 schedule      drops, projection        40 blocks without a survivor back to back at     throughput, seed rows ahead of a
@@ -267,11 +283,27 @@ Resets
 ------
 
 We count edges from the last edge before a pin falls, so the first edge after
-the fall is edge 1. The synchronizer clears its first two flip-flops at once,
-and the flip-flop that gates the handshake outputs follows at edge 2. The
-outputs are therefore 0 at edge 3 at the latest, which is where the check
-starts. The check ends at the fourth edge after the rise, because the
-outputs may come back after it.
+the fall is edge 1. The synchronizer clears its first two flip-flops at once.
+The third follows at edge 1, and the fourth, which gives the domain's logic
+reset, follows at edge 2 together with its copy, which gates the handshake
+outputs. Up to edge 2 the domain is therefore not in reset, and a transfer
+at edge 1 or edge 2 takes place as at any other edge. From edge 2 on the
+outputs are 0, so the check that they are 0 starts with the sample before
+edge 3. It ends at the fourth edge after the rise, because the outputs may
+come back after it.
+
+The check of both sides starts in the cycle in which the pin falls, and it
+applies only where the fall comes five or more cycles after the previous
+rise, so that the domain had surely left reset. ``apb_pready`` is 1 whenever
+its domain is out of reset, so it must still be 1 before edges 1 and 2. The
+core outputs have no such fixed value, because ``blk_ready`` may fall at any
+time and a valid falls after its transfer. They are held instead to what the
+fall alone cannot change. Each of them leaves a flip-flop of ``core_clk``
+through a gate driven by another flip-flop of that clock, so before edge 1
+each must keep the value it had as the pin fell. At edges 1 and 2 the
+handshake rules hold, a waiting beat or request must stay offered, and every
+transfer counts. A result beat taken there is compared with the case like
+any other.
 
 In the core_reset run the engine reset falls at a random point between
 clock edges, after a random number of result beats. We hold it until STATUS
@@ -294,9 +326,22 @@ falls. ``test_mode`` returns to 0 once CORE_RESET reads 0 again. It changes
 only while the pin is high, when the synchronizer and the bypass agree. The
 frame is run again after each.
 
-In the apb_reset run the APB reset falls in mid-frame while STATUS is read
-back to back, so it usually cuts a transfer. The read after it starts in the
-first APB cycle after ``apb_rst_n`` rises and must show BUSY. START must then
+A reset in normal mode also falls with every core port in use. Block 0 is
+sent alone, with ``res_ready`` held at 0 from START, until its first result
+beat is offered. ``wreq_ready`` is then held at 0 and the rows of block 1
+follow. The pin falls in a cycle in which a row is offered with
+``blk_ready`` at 1, and in which the request and the result beat have waited
+since the edge before. The row is taken at edge 1. ``res_ready`` and
+``wreq_ready`` rise after edge 1, and the run fails unless the beat and the
+request are both taken at edge 2. The frame is then run again.
+
+In the apb_reset run block 0 is also sent alone until its first result beat
+has been taken. The APB reset falls while the rows of the later blocks go
+in, with ``res_ready`` and ``wreq_ready`` random, and while STATUS is read
+back to back, so it usually cuts a transfer. The engine's ports keep to
+every rule above throughout, and the run fails unless a block beat is taken
+while ``apb_rst_n`` is low. The read after the reset starts in the first APB
+cycle after ``apb_rst_n`` rises and must show BUSY. START must then
 be refused and every configuration register must read its reset value. The
 engine must keep the configuration it captured, so a false start on the
 reset would show in the results and in ``blk_ready`` after the last block. The
@@ -355,6 +400,24 @@ schedule run taking 2.8 s and 3.7 s. The schedule run printed 1,792 cycles
 for each of blocks 3 to 10 of that frame at 16 rows and 3,584 at 8 rows,
 exactly the bound.
 
+With the reset checks of edges 1 and 2 (see Resets), ``tb/run_bench.sh``
+passed the twelve runs in 15.5 s in Verilator and in 13.9 s with ``--sim``
+and the four-state simulator, both at 16 rows. Sign-off's ``--only
+lock,design,bench`` passed with 16 of 16 bench items. The core_reset and
+apb_reset runs also passed with seeds 1 to 40. Copies of the bench that were
+not kept show that the new checks fail on a bad input:
+
+- ``blk_ready`` forced to 0 from the fall failed the check before edge 1
+  (``blk_ready 0 wreq_valid 1 res_valid 1 before edge 1 after core_rst_n
+  fell, 1 1 1 as it fell``);
+- the three outputs forced to 0 from edge 1, a gate one edge early, failed
+  because the waiting request and result beat fell before they were taken,
+  and neither was taken at edge 2;
+- ``blk_ready`` forced to 1 for the cycle after edge 2 failed the existing
+  check at edge 3.
+
+We did not run the 8-row build with these checks.
+
 What is not checked
 -------------------
 
@@ -373,9 +436,14 @@ What is not checked
   request rule that only changes that order is caught only when it costs
   cycles in one of the two throughput frames of the schedule run or changes
   a result.
-- Before the second rising ``core_clk`` edge after ``core_rst_n`` falls,
-  the handshake outputs are not checked to hold their values. The APB side
-  checks ``apb_pready`` there.
+- No rule holds ``blk_ready`` at 1, so at edges 1 and 2 after
+  ``core_rst_n`` falls it is judged only through the beats that it takes. A
+  gate that closed ``blk_ready`` alone at edge 1 would not be seen. The same
+  fault on ``wreq_valid`` or ``res_valid`` is seen only while a request or
+  a result beat waits, as in the core_reset run. Note that in the backpressure,
+  stress and apb_reset runs the RTL lowers ``blk_ready`` after edges at
+  which no block beat was offered, so a rule that ready holds until a beat
+  is taken would not be true of it.
 - Logic that the design holds twice, such as a second busy level beside the
   frame state, or a window clock enable that only saves power, cannot be
   judged from the ports.

@@ -92,6 +92,9 @@ module seaward_me_tb;
   bit       wreq_hold = 0;        // wreq_ready held at 0
   bit       res_hold = 0;         // res_ready follows res_drip alone
   bit       res_drip = 0;
+  bit       wreq_eager = 0;       // wreq_ready held at 1 up to the next request taken
+  bit       res_eager = 0;        // res_ready held at 1 up to the next result beat taken
+  int       blk_limit = 17 * MAX_BLOCKS;  // block beats offered before the source stops
   bit       scramble_idle = 0;  // random data on inputs whose valid is 0
 
   // CASE DATA
@@ -117,6 +120,7 @@ module seaward_me_tb;
   int     res_total = 0;
   int     requests = 0;
   longint last_result_edge = 0;
+  longint last_request_edge = 0;
   int     outstanding = 0;
   int     outstanding_peak = 0;
   longint first_beat_edge [MAX_BLOCKS] = '{default: 0};
@@ -129,6 +133,11 @@ module seaward_me_tb;
   longint      core_fall_edge = 0;   // last edge before the pin fell
   longint      core_rise_edge = 0;
   int          core_falls = 0;
+  bit          core_fall_settled = 0;  // the engine was surely out of reset when the pin fell
+  bit          core_closing = 0;       // the frame is dropped at edge 2, when the reset acts
+  bit          engine_reset = 1;       // the block source waits for the pin to rise
+  logic [2:0]  outputs_at_fall = '0;   // blk_ready, wreq_valid, res_valid as the pin fell
+  int          taken_at_fall [3] = '{0, 0, 0};  // block beats, requests and result beats
   realtime     hold_checks_after = 0;
   bit          blk_closed = 1;
   bit          out_closed = 1;
@@ -157,6 +166,7 @@ module seaward_me_tb;
   bit      apb_fall_settled = 0;   // apb_pready was surely 1 when the pin fell
   bit      apb_first_after_reset = 0;
   int      results_at_read = 0;
+  int      blocks_in_apb_reset = 0;  // block beats taken while apb_rst_n is low
   event    apb_drive_event;
   event    apb_sample_event;
 
@@ -310,6 +320,8 @@ module seaward_me_tb;
     longint  after_fall = edge_number - core_fall_edge;
     longint  after_rise = edge_number - core_rise_edge;
     bit      held_reset = core_falls > 0 && !test_mode && after_fall >= 3 && (!core_rst_n || after_rise <= 4);
+    bit      before_reset = core_falls > 0 && core_fall_settled && !test_mode && after_fall <= 2;
+    bit      ports_live;
     bit      blk_x;
     bit      wreq_x;
     bit      res_x;
@@ -338,8 +350,16 @@ module seaward_me_tb;
     if (out_closed && edge_time > out_closed_after && (wreq_valid !== 1'b0 || res_valid !== 1'b0))
       fail($sformatf("wreq_valid %b res_valid %b with no frame running", wreq_valid, res_valid));
 
-    // handshake rules, suspended until an engine reset has surely acted
-    if (core_rst_n && edge_time > hold_checks_after) begin
+    // The logic reset and the handshake gates both act at edge 2 after core_rst_n falls, so the
+    // fall alone changes no output, and up to that edge the ports work as outside reset. The
+    // outputs are 0 from the sample before edge 3, as apb_pready is on its side.
+    if (before_reset && after_fall == 1 && {blk_ready, wreq_valid, res_valid} !== outputs_at_fall)
+      fail($sformatf("blk_ready %b wreq_valid %b res_valid %b before edge 1 after core_rst_n fell, %b %b %b as it fell",
+                     blk_ready, wreq_valid, res_valid, outputs_at_fall[2], outputs_at_fall[1], outputs_at_fall[0]));
+
+    // handshake rules, kept up to edge 2 after core_rst_n falls and resumed once it has surely acted
+    ports_live = before_reset || (core_rst_n && edge_time > hold_checks_after);
+    if (ports_live) begin
       if (res_last_taken && res_valid)
         fail("res_valid stayed 1 in the cycle after a transfer");
       if (res_pending && !res_valid)
@@ -353,17 +373,20 @@ module seaward_me_tb;
       if (wreq_pending && wreq_valid && wreq_addr !== wreq_held)
         fail($sformatf("wreq_addr changed from %h to %h before it was taken", wreq_held, wreq_addr));
     end
-    res_pending     = core_rst_n && res_valid && !res_ready;
-    res_last_taken  = core_rst_n && res_x;
+    res_pending     = (core_rst_n || before_reset) && res_valid && !res_ready;
+    res_last_taken  = (core_rst_n || before_reset) && res_x;
     res_held        = res_data;
-    wreq_pending    = core_rst_n && wreq_valid && !wreq_ready;
-    wreq_last_taken = core_rst_n && wreq_x;
+    wreq_pending    = (core_rst_n || before_reset) && wreq_valid && !wreq_ready;
+    wreq_last_taken = (core_rst_n || before_reset) && wreq_x;
     wreq_held       = wreq_addr;
+    if (res_x) res_eager = 0;
+    if (wreq_x) wreq_eager = 0;
 
     // block beats
     blk_taken = blk_x && frame_open;
     if (trace && blk_x && blk_next % 17 == 0)
       $display("[%t] block %0d descriptor %h", $realtime, blk_next / 17, blk_data);
+    if (blk_taken && !apb_rst_n) blocks_in_apb_reset++;
     if (blk_taken) begin
       blk_next++;
       if (blk_next == blk_total) begin
@@ -377,6 +400,7 @@ module seaward_me_tb;
       if (trace)
         $display("[%t] request x %0d y %0d ref %0d", $realtime,
                  $signed(wreq_addr[13:0]), $signed(wreq_addr[27:14]), wreq_addr[30:28]);
+      last_request_edge = edge_number;
       if (wreq_addr[31] || wreq_addr[30:28] > 6)
         fail($sformatf("window request %h: ref above 6 or bit 31 set", wreq_addr));
       if (frame_open) begin
@@ -400,16 +424,19 @@ module seaward_me_tb;
                      count, (blk_next + 16) / 17, res_next / 7, MAX_OUTSTANDING));
     outstanding = count;
     if (count > outstanding_peak) outstanding_peak = count;
+
+    // the engine reset acts at this edge, which ends the frame's transfers
+    if (core_closing && after_fall >= 2) close_frame();
   endfunction
 
   function automatic void drive_blocks();
     bit holding = blk_valid && !blk_taken;
     blk_taken = 0;
-    if (!core_rst_n || !blk_enable || blk_next >= blk_total) begin
+    if (engine_reset || !blk_enable || blk_next >= blk_total) begin
       blk_valid = 0;
       if (scramble_idle) blk_data = {$urandom, $urandom, $urandom, $urandom};
     end else if (!holding) begin
-      if (pace(BLOCKS)) begin
+      if (blk_next < blk_limit && pace(BLOCKS)) begin
         blk_valid = 1;
         blk_data  = blk_words[blk_next];
       end else begin
@@ -446,8 +473,8 @@ module seaward_me_tb;
 
   // Called just after each rising edge of core_clk.
   function automatic void core_drive();
-    res_ready  = res_hold ? res_drip : pace(RES);
-    wreq_ready = pace(WREQ) && !wreq_hold;
+    res_ready  = res_hold ? res_drip : pace(RES) || res_eager;
+    wreq_ready = pace(WREQ) && !wreq_hold || wreq_eager && !wreq_hold;
     drive_blocks();
     drive_rows();
   endfunction
@@ -503,7 +530,32 @@ module seaward_me_tb;
         fail("no cycle with blk_ready and wreq_valid both 1");
         return;
       end
-    end while (blk_ready !== 1'b1 || wreq_valid !== 1'b1);
+    end while (blk_ready !== 1'b1 || wreq_valid !== 1'b1 || !wreq_pending);
+  endtask
+
+  // Stops at a random phase of a cycle in which a block beat is offered with blk_ready at 1,
+  // and a window request and a result beat wait, both since the edge before.
+  task automatic wait_all_offered();
+    int cycles = 0;
+    do begin
+      core_random_phase();
+      if (++cycles > 2000) begin
+        fail("no cycle with blk_ready, blk_valid, wreq_valid and res_valid all 1");
+        return;
+      end
+    end while (blk_ready !== 1'b1 || blk_valid !== 1'b1 || wreq_valid !== 1'b1 || res_valid !== 1'b1 ||
+               !wreq_pending || !res_pending);
+  endtask
+
+  task automatic wait_result_offered();
+    int cycles = 0;
+    while (res_valid !== 1'b1) begin
+      @(posedge core_clk);
+      if (++cycles > RESULT_TIMEOUT) begin
+        fail("no result beat offered");
+        return;
+      end
+    end
   endtask
 
   // ENGINE RESET
@@ -518,22 +570,42 @@ module seaward_me_tb;
     end
   endfunction
 
-  // The block source starts the frame again from its first beat, offered from the first cycle after the reset.
+  // The block source starts the frame again from its first beat, offered from the first cycle
+  // after the reset.
+  function automatic void close_frame();
+    if (core_closing)
+      $display("[%t] engine reset acts at edge 2: %0d block beats, %0d requests and %0d result beats taken since the fall",
+                $realtime, blk_next - taken_at_fall[0], requests - taken_at_fall[1], res_next - taken_at_fall[2]);
+    core_closing = 0;
+    engine_reset = !core_rst_n;
+    prepare_frame();
+  endfunction
+
+  // Edges count from the last one before the pin falls. In test_mode the outputs follow the pin
+  // at once, and otherwise the synchronizer delays the reset to edge 2.
   task automatic core_reset_fall();
     $display("[%t] core_rst_n falls, %0d of %0d result beats taken", $realtime, res_next, res_total);
+    core_fall_settled = core_edges - core_rise_edge >= 5;
+    taken_at_fall = '{blk_next, requests, res_next};
+    outputs_at_fall = {blk_ready, wreq_valid, res_valid};
     core_rst_n = 0;
     core_fall = $realtime;
     core_fall_edge = core_edges;
     core_falls++;
     hold_checks_after = core_fall + 4 * core_period;
     close_ports(core_fall + 3 * core_period);
-    prepare_frame();
+    if (test_mode) close_frame();
+    else core_closing = 1;
   endtask
 
+  // Mode decision and the cache take the first result beat and request at once.
   task automatic core_reset_rise();
     $display("[%t] core_rst_n rises", $realtime);
     core_rst_n = 1;
     core_rise_edge = core_edges;
+    engine_reset = 0;
+    res_eager = 1;
+    wreq_eager = 1;
   endtask
 
   // APB CLOCK AND MASTER
@@ -1124,6 +1196,35 @@ module seaward_me_tb;
     start_frame(1);
     finish_frame();
 
+    // Reset while rows of block 1 go in and a request and a result beat wait. The row offered
+    // is taken at edge 1, and the waiting request and result beat at edge 2.
+    prepare_frame();
+    blk_limit = 17;
+    res_hold = 1;
+    start_frame(1);
+    wait_result_offered();
+    wreq_hold = 1;
+    blk_limit = 17 * MAX_BLOCKS;
+    wait_blocks(17 + $urandom_range(12, 2));
+    wait_all_offered();
+    core_reset_fall();
+    @(posedge core_clk);
+    res_hold = 0;
+    wreq_hold = 0;
+    res_eager = 1;
+    wreq_eager = 1;
+    core_cycles(2);
+    if (last_result_edge != core_fall_edge + 2 || last_request_edge != core_fall_edge + 2)
+      fail($sformatf("result beat taken at edge %0d and request at edge %0d after core_rst_n fell, expected both at edge 2",
+                     last_result_edge - core_fall_edge, last_request_edge - core_fall_edge));
+    poll_status(BUSY | ABORT | CORE_RESET, ABORT | CORE_RESET, "engine reset with every port open", status);
+    core_cycles($urandom_range(100, 20));
+    core_random_phase();
+    core_reset_rise();
+    poll_status(CORE_RESET, 0, "engine reset ends", status);
+    start_frame(1);
+    finish_frame();
+
     // The same in test_mode, where the handshake outputs follow the pin at once. The mode
     // changes only while the pin is high, when both reset paths agree.
     prepare_frame();
@@ -1153,14 +1254,19 @@ module seaward_me_tb;
     load_case("short");
     configure();
     prepare_frame();
+    blk_limit = 17;
     start_frame(1);
-    wait_results($urandom_range(7, 1));
+    wait_results(1);
+    blk_limit = 17 * MAX_BLOCKS;
+    wait_blocks(17 + $urandom_range(8, 2));
 
-    // reset while STATUS is read back to back; the read after it starts in its first cycle
+    // Reset while rows go in and STATUS is read back to back. The read after it starts in
+    // its first cycle, and the engine's ports must go on taking blocks.
     resets_before = apb_resets;
+    blocks_in_apb_reset = 0;
     fork
       begin
-        #($urandom_range(100));
+        #($urandom_range(20));
         apb_reset_pulse($urandom_range(6, 2));
       end
     join_none
@@ -1174,6 +1280,7 @@ module seaward_me_tb;
         break;
       end
     end
+    if (blocks_in_apb_reset == 0) fail("no block beat was taken while apb_rst_n was low");
     expect_refused(CTRL, 1, "START in a frame after an APB reset");
     if (res_next >= res_total) fail("the frame ended before START was written after the APB reset");
     for (int i = 0; i < CONFIG_REGS; i++) expect_read(config_addr(i), 0, "reset value after an APB reset");
@@ -1322,7 +1429,11 @@ module seaward_me_tb;
         percent[WREQ] = 70;
         run_core_reset();
       end
-      "apb_reset": run_apb_reset();
+      "apb_reset": begin
+        pattern = '{COIN, COIN, STEADY, COIN};
+        percent = '{50, 70, 100, 50};
+        run_apb_reset();
+      end
       "schedule": run_schedule();
       default: fail($sformatf("no run is named %s", test_name));
     endcase
