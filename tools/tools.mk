@@ -84,7 +84,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.stamp $(EQCHECK_NETLIST)
 	@touch $@
 
 # LAYOUT
-PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+PNR = $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # SIMULATION
 # tb/run_bench.sh sources tools/bench_poppy.sh for this simulator.
