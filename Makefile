@@ -8,6 +8,9 @@ export TMPDIR := /tmp
 TOP := seaward_me
 BUILD := build
 THREADS ?= 8
+# Layout repeats exactly only at a fixed thread count, so its stages and
+# their stamps take this one, whatever THREADS the other tools get.
+LAYOUT_THREADS := 8
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_SDC := constraints/core.sdc
 DESIGN_JSON := design.json

@@ -62,7 +62,7 @@ $(ECO_LAYOUT)/cone.tcl: $(ECO_NETLIST) $(SYNTH_NETLIST) $(ECO_LAYOUT)/cone.stamp
 # LAYOUT
 # The ECO starts from the frozen final database, once its own ECO has run.
 # Its repair round and finish are the frozen flow's scripts in the ECO's folder.
-eco_env = NETLIST=$(ECO_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(ECO_LAYOUT) THREADS=$(THREADS) \
+eco_env = NETLIST=$(ECO_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(ECO_LAYOUT) THREADS=$(LAYOUT_THREADS) \
   ECO_START=$(ECO_START) ECO_SCAN_REPORT=$(LAYOUT_DIR)/scan_chains.rpt \
   $(if $(PLATFORM_DIR),PLATFORM_DIR=$(PLATFORM_DIR)) TMPDIR=/tmp
 
@@ -74,7 +74,7 @@ define run_eco_stage
 endef
 
 $(ECO_LAYOUT)/layout.stamp: FORCE
-	$(call content_stamp,$(constraint_files) flow/settings.tcl flow/functional_eco.tcl flow/eco.tcl flow/finish.tcl flow/gds.py,$(LAYOUT_SDC) $(THREADS) $(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(constraint_files) flow/settings.tcl flow/functional_eco.tcl flow/eco.tcl flow/finish.tcl flow/gds.py,$(LAYOUT_SDC) $(LAYOUT_THREADS) $(PNR) $(PLATFORM_DIR))
 
 $(ECO_LAYOUT)/functional.odb: $(ECO_LAYOUT)/cone.tcl $(LAYOUT_DIR)/eco.odb $(ECO_LAYOUT)/layout.stamp
 	$(call run_eco_stage,functional_eco,,functional_eco)
@@ -129,3 +129,11 @@ eco-checks: $(ECO_LAYOUT)/eco.odb
 
 eco-checks-selftest: $(ECO_LAYOUT)/eco.odb
 	@$(ECO_CHECKS_MAKE) checks-selftest
+
+# ROUTED EQUIVALENCE
+eco-equivalence-routed: $(ECO_LAYOUT)/eco.odb
+	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_DESIGN) equivalence-routed
+
+# DESIGN AND BENCH OF THE PATCHED COPY
+eco-function: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)-$(ECO_NAME).toml --only design,bench -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff/function

@@ -2,9 +2,10 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_SDC ?= constraints/core.sdc
 SYNTH_NETLIST ?= build/synth/seaward_me.v
 THREADS ?= 4
+LAYOUT_THREADS ?= 8
 OPENROAD ?= openroad
 
-layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) \
   $(if $(PLATFORM_DIR),PLATFORM_DIR=$(PLATFORM_DIR)) TMPDIR=/tmp
 check_script = $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 constraint_files = $(wildcard constraints/*.sdc)
@@ -35,7 +36,7 @@ stage_inputs_finish = flow/finish.tcl flow/gds.py $(call stage_hooks,finish)
 stage_inputs_eco = flow/eco.tcl flow/finish.tcl flow/gds.py $(call stage_hooks,eco)
 
 $(LAYOUT_DIR)/%.stamp: FORCE
-	$(call content_stamp,$(constraint_files) flow/settings.tcl $(stage_inputs_$*),$(LAYOUT_SDC) $(THREADS) $(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(constraint_files) flow/settings.tcl $(stage_inputs_$*),$(LAYOUT_SDC) $(LAYOUT_THREADS) $(PNR) $(PLATFORM_DIR))
 
 # STAGES
 # Each stage reads the database of the stage before it and writes its own
