@@ -26,7 +26,7 @@ behind them, and `runs/signoff.csv` holds the recorded figures.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS (+143.6 at TT, +175.6 at FF), shift +506.5 ps; flow +12.5 ps | met |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS (+143.3 at TT, +175.6 at FF), shift +506.5 ps; flow +12.5 ps | met |
 | hold at FF | slack >= 0 | sign-off +8.2 ps at FF in both modes (+13.1 at TT, +17.0 at SS) | met |
 | `running_best` group at SS | slack >= 0, no exception | +61.2 ps on the routed layout, no exception touches it (own check) | met |
 | throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 and 512.0 at R = 8 on a periodic frame of random blocks (bench workload), and on every block of a repeated block that searches every reference (schedule run) | met, no margin |
