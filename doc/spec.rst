@@ -618,7 +618,9 @@ array reads them in a channel between the columns, so that a window row
 reaches the array from the side of its macro and never crosses one. Block
 rows enter below the window rows, beside the two block buffer macros. The
 control, the cost unit and the result path sit south of the columns, near
-the ``wreq`` and ``res`` pins and the APB pins.
+the ``wreq`` and ``res`` pins and the APB pins. In release 1.0 the array
+did not fit in the channel, and the window rows of six of its rows cross
+the west column (see Window rows in release 1.0 below).
 
 Outline
 ~~~~~~~
@@ -676,26 +678,79 @@ block. At the 62% of the outline it needs 8,490 um2 of rows, which over the
 keep-out on each side the channel is 55 um between the macro pin edges
 (55.04 um once on the site grid).
 
-The other two regions are the rows that the macros leave:
+The other two regions are the rows that the macros leave. The last two
+columns give where the array stands in the release 1.0 layout:
 
-============== ======================== =====================================================
-region         rows                     planned contents
-============== ======================== =====================================================
-west strip     28.2 um wide, west of    pin registers of the four wide interfaces, block input,
-               the block buffers        seed unit
-channel        45.0 um wide, between    array, 8:1 read select, read register, write fan-out
-               the keep-outs
-south strip    38.1 um tall, below the  cost and running best, projection, ranking, scheduler,
-               columns                  fetch control, results, APB registers and configuration
-                                        copy
-============== ======================== =====================================================
+============== ========================= ============================================ ============= =============
+region         rows                      planned contents                             array         array cells
+                                                                                      flip-flops    in 1.0
+                                                                                      in 1.0
+============== ========================= ============================================ ============= =============
+west strip     28.65 um wide west of the pin registers of the four wide interfaces,   3,687 (33.3%) 12,850 (32.7%)
+               block buffers, and the    block input, seed unit
+               rows north and south of
+               them
+channel        45.04 um wide, between    array, 8:1 read select, read register,       7,376 (66.7%) 26,435 (67.3%)
+               the keep-outs             write fan-out
+south strip    35.75 um tall, below the  cost and running best, projection, ranking,  2 (0.0%)      7 (0.0%)
+               columns                   scheduler, fetch control, results, APB
+                                         registers and configuration copy
+============== ========================= ============================================ ============= =============
+
+The widths are those of the 1.0 floorplan report. The counts come from the
+layout of commit 22b4e2b as ``make eco views`` rebuilt it at eight threads,
+whose final DEF is byte for byte the one that the release run signed off
+(its SHA-256 equals the input that the release run's report lists). Each
+cell counts where its centre lies. For the count, the west strip is every
+row west of the west column and north of the columns' foot (x < 44.172 um,
+y >= 42.912 um), and the channel every row between the columns. The
+flip-flops are the 11,065 named under ``u_array`` (its 34 clock gates
+aside). The cells are the 39,292 (7,051 um2) that the unit picture of the
+README gives the array, its registers with the logic and buffers that feed
+them. ``scripts/array_regions.py`` measures both, and the run record
+"Worst paths and array placement of release 1.0" holds its output.
 
 The placer is given no regions, and the logic falls into them by its
-connections. In a placement of an earlier netlist on the same floorplan,
-79% of the array's flip-flops were
-placed in the channel and 13% in the south strip below it. The seed unit,
-the fetch and most of the scheduler went to the west strip, and the
-projection, the APB registers and the configuration copy to the south strip.
+connections. In release 1.0 a third of the array went to the west strip.
+Array rows 5 to 10 have 83 to 85% of their flip-flops there, nearly all
+north of the block buffers, rows 4 and 11 have 18% and 9%, and the other
+rows stay in the channel. With its scan flip-flops and buffers the array has
+grown from the 5,264 um2 of the trial synthesis to 7,051 um2. At the
+placer's target density of 65% it needs about 10,850 um2 of rows, against
+the channel's 8,560 um2 (45.04 x 190.1 um), so it cannot fit in the
+channel. In a placement of an earlier netlist on the same floorplan, 79%
+of the array's flip-flops were in the channel and 13% in the south strip.
+The seed unit, the fetch and most of the scheduler went to the west strip,
+and the projection, the APB registers and the configuration copy to the
+south strip.
+
+Window rows in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window macros' outputs face the channel, and the 8:1 select, the read
+register and the row bus register stand in it. All 663 nets of the read
+register, buffers included, are driven from the channel, and so are 993
+of the 1,174 nets of the row bus register. The rows that went west take
+their window rows across the west column. 189 nets of the row bus register join the channel and the
+west strip, and 616 nets of the rows' window registers do, where a row's
+window register stayed in the channel and its adders went west. With the
+other nets between the two regions there are 1,449.
+
+They cross over the macros, not around them. The macros block M1 to M4,
+and the crossing nets run over the column on M6 with M5 and M7 for the
+turns: 47.9 mm of M6, 5.3 mm of M5 and 5.4 mm of M7, against 0.36 mm
+across the column's width below its foot. M6 over the west column is half
+used (49.7 of 98.8 mm of track), nearly all by these nets.
+
+The crossing costs time. The worst setup path of the block runs from
+``win_q[24]`` of row 6, in the channel, to ``ad_q[3][7]`` in the west strip,
+and its first two stages, which carry it over the column, take 131 ps. At
+SS in func, 10 of the 100 worst setup paths end in array cells of the west
+strip and none starts there. All ten are window register to
+absolute-difference register paths of rows 5, 6, 7 and 9. The run record
+"Worst paths and array placement of release 1.0" gives the measurements,
+and the layout flow notes (Layout flow, A new floorplan) list what a new
+floorplan would change.
 
 Pins
 ~~~~
