@@ -90,3 +90,8 @@ figure.
      - 0
      - 0
      - 27,247
+
+An analysis that reads a finished layout and builds nothing has no row in
+the table. :doc:`07_release_paths` reads the release 1.0 layout and the
+release run's timing reports: the worst setup, hold and ``running_best``
+paths, where the array stands and how the window rows reach it.
