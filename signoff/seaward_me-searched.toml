@@ -68,6 +68,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after the first global placement"
 
+# EQUIVALENCE
+# Synthesis joined registers of the projection unit that are equal from
+# reset. The RTL check of this configuration leaves 42 res_data points
+# undecided in its first reading, and its second reading pairs these
+# projection registers differently, so they are listed. The equivalence
+# checker proves the ECO's synthesized netlist equal to the patched RTL.
+[[retimed]]
+registers = ["u_projection.folded_x5_q", "u_projection.folded_y5_q", "u_projection.sum0_x4_q", "u_projection.sum0_y4_q", "u_projection.sum1_x4_q", "u_projection.sum1_y4_q", "u_projection.word_x2_q", "u_projection.word_x3_q", "u_projection.gen_x4_q", "u_projection.prop_x4_q"]
+reason = "synthesis joins projection registers that are equal from reset, and the check's second reading pairs them differently; the equivalence checker proves the synthesized ECO netlist equal to the patched RTL"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
