@@ -112,12 +112,14 @@ eco-update-views: eco-views
 	cp $(ECO_BUILD)/views/$(TOP)_fast.lib views/$(TOP)_1.1_fast.lib
 
 # FROZEN EXCEPTIONS
-# The ECO's own cells: its new registers, which the clock tree gains, and
-# the gates of the old cone, which it removes.
+# The ECO's own cells: its new registers and the buffers under its clock
+# gates, which the clock tree gains, and the gates of the old cone, which it
+# removes.
 ECO_EXCEPT := signoff/$(TOP)-$(ECO_NAME).except.toml
 
 eco-except: $(ECO_LAYOUT)/eco.odb
-	python3 scripts/eco_except.py --cone $(ECO_LAYOUT)/cone.tcl --removed $(ECO_LAYOUT)/removed_cells.txt --out $(ECO_EXCEPT)
+	python3 scripts/eco_except.py --cone $(ECO_LAYOUT)/cone.tcl --removed $(ECO_LAYOUT)/removed_cells.txt \
+	  --clock-buffers $(ECO_LAYOUT)/clock_buffers.txt --out $(ECO_EXCEPT)
 
 # OWN CHECKS
 # The frozen flow's checks, on the ECO's layout, netlist, stitch report and

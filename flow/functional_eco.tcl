@@ -349,6 +349,47 @@ foreach entry $later {
   }
 }
 
+# GATED CLOCKS
+# The tree builder hung one buffer under every clock gate of 1.0. A new
+# gate gets the same, at the middle of its sinks, since its own drive
+# leaves the clock pins far over the slew limit. BUFx4 is the commonest
+# leaf buffer of the 1.0 tree.
+set clock_buffer_master [$db findMaster [setting ECO_CLOCK_BUFFER BUFx4_ASAP7_75t_L]]
+set gated_index 0
+set clock_buffers {}
+dict for {name inst} $new_insts {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master "eco_clock_buffer_$gated_index"]
+  set leaf [odb::dbNet_create $block "eco_clock_net_$gated_index"]
+  $leaf setSigType [$gated_net getSigType]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set point [instance_center [$iterm getInst]]
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  dict set new_insts [$buffer getName] $buffer
+  lappend clock_buffers [$buffer getName]
+  puts "eco: [$buffer getName] under [$inst getName] drives [llength $sinks] clock pins"
+  incr gated_index
+}
+
 # LEGALIZE
 # Only new and resized cells move: every other cell is locked around the
 # placer, and placed again after it.
@@ -534,11 +575,14 @@ write_def $layout_dir/functional.def
 set stream [open $layout_dir/removed_cells.txt w]
 puts $stream [join $removed \n]
 close $stream
+set stream [open $layout_dir/clock_buffers.txt w]
+puts $stream [join $clock_buffers \n]
+close $stream
 set seconds [expr {[clock seconds] - $start}]
 write_stage_report functional_eco [list \
   "functional eco time: $seconds s, from [file tail $start_db]" \
   "before: setup slow WNS $setup_before ps, hold fast WNS $hold_before ps" \
-  "cells: [llength $eco_new_registers] registers and [llength $eco_new_cells] gates added, [llength $removed] removed" \
+  "cells: [llength $eco_new_registers] registers, [llength $eco_new_cells] gates and $gated_index clock buffers added, [llength $removed] removed" \
   "scan: [llength $inserted] flip-flops into chain $chain behind $anchor_name" \
   "nets rerouted: $rerouted" \
   "global route overflow: $overflow" \

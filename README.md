@@ -73,6 +73,27 @@ SRAM macros have typical-only timing and no layout in the kit, so every
 macro path, the power and the IR drop are estimates, and DRC and LVS did
 not look inside the macros.
 
+## Release 1.1 (functional ECO, in progress)
+
+Release 1.1 adds the read-only SEARCHED register at 0x030 as a functional
+ECO on the routed 1.0 database (`eco/README.rst`). It is not signed off.
+On the ECO layout of commit 74d4cc3 plus the clock buffer under the new
+clock gate (this commit), `signoff run signoff/seaward_me-searched.toml
+--only clocks,frozen,goals,rebuilt,slack,electrical` passed clocks (16/16),
+frozen (7/7), rebuilt (3/3), slack (39/39, setup +17.1 ps at SS, hold
++8.2 ps at FF) and electrical (13/13), and failed goals in that partial run.
+An earlier partial run passed rtl with the projection registers listed
+under `[[retimed]]`. The ECO adds 22 registers, 506 gates and one clock
+buffer, removes 466 gates, moves no cell of 1.0 and reroutes 1,848 nets;
+chain 6 grows to 1,407 flip-flops. The 1.1 LEF equals the 1.0 LEF.
+
+Open for 1.1: the bench, model and case changes for SEARCHED are not yet
+in `eco/searched.patch` (it holds the RTL change only), so the patched
+copy's design and bench checks and the whole sign-off of the ECO
+configuration have not been run, nor `--release`. The routed ECO netlist's
+equivalence proof ended undecided at its 2,505 s budget. Mutants 94, 96,
+100 and 101 of the control draw are still unexamined.
+
 ## Running
 
 The test command, which CI runs:
