@@ -91,8 +91,10 @@ Open for 1.1: the bench, model and case changes for SEARCHED are not yet
 in `eco/searched.patch` (it holds the RTL change only), so the patched
 copy's design and bench checks and the whole sign-off of the ECO
 configuration have not been run, nor `--release`. The routed ECO netlist's
-equivalence proof ended undecided at its 2,505 s budget. Mutants 94, 96,
-100 and 101 of the control draw are still unexamined.
+equivalence proof ended undecided at its 2,505 s budget. Of the control
+draw's survivors, 94, 96 and 101 change nothing at the ports (reasons in the
+verification notes); mutant 100 breaks the result rule on one slowcache seed
+and has no directed test yet, so it stays open.
 
 ## Running
 
