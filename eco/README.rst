@@ -66,9 +66,11 @@ The layout steps are:
    inputs. Each new cell starts at the middle of the cells it connects to,
    and only the new cells are legalized: every other cell is locked around
    the placer.
-3. New registers on ``core_clk`` join the nearest leaf net of the 1.0 tree,
-   and the counter's flip-flops hang on their clock gate. No tree is rebuilt.
-   The scan enable comes from the nearest scan flip-flop's net.
+3. New registers on ``core_clk`` join the nearest leaf net of the 1.0 tree.
+   A new clock gate drives one clock buffer (BUFx4, ``eco_clock_buffer_N``)
+   placed at the middle of its flip-flops, and the flip-flops hang on the
+   buffer's net. No tree is rebuilt. The scan enable comes from the nearest
+   scan flip-flop's net.
 4. The new scan flip-flops go into the core chain of the nearest scan
    flip-flop, right behind it, in order of distance. The stitch report
    (``scan_chains.rpt``) is rewritten with them, for the scan shift check.
@@ -111,8 +113,9 @@ We derived the targets of the ECO configuration from the cone:
 
 The frozen check compares the final layout with the 1.0 final DEF and keeps
 ports, pins, pin order, outline, placement and the clock tree. Its exceptions
-are the ECO's own cells alone: the 22 new registers, which the clock tree
-gains, and the 466 removed gates. They are listed by name in
+are the ECO's own cells alone: the 22 new registers and the clock buffer
+under the new clock gate, which the clock tree gains, and the 466 removed
+gates. They are listed by name in
 ``signoff/seaward_me-searched.except.toml``, which ``make eco-except`` writes
 from the ECO stage's lists.
 
@@ -127,4 +130,8 @@ Known limits
 - The reuse of nets of 1.0 rests on equal gate structure. A net that layout
   has removed is taken from another net of equal structure, or the stage
   stops.
-- The counter's clock gate drives its 20 flip-flops without a buffer.
+- The buffer under the counter's clock gate is placed by the stage and not
+  balanced against the tree. Its flip-flops are clocked later than their
+  neighbours, which the repair round and sign-off time like any other skew.
+  Without it the clock gate (ICGx1) drove its 20 flip-flops at a slew of
+  122 ps, above the 60 ps limit of the clocks check.

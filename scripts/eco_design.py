@@ -24,6 +24,13 @@ bench = design["bench"]
 bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench.get("inc"))
 bench["data"] = moved(bench.get("data"))
+
+# The bench runs from the project's root and reads its cases from
+# tests/cases unless told otherwise, so each run names the copy's cases.
+cases = os.path.join(args.source, "tests", "cases")
+if cases not in bench["data"]:
+    raise SystemExit(f"eco_design: the bench's data do not include {cases}")
+bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
 flow = design.get("flow") or {}
 if flow:
     flow["sdc"] = flow.get("sdc") or []

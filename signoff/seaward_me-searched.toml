@@ -82,7 +82,7 @@ reason = "synthesis joins projection registers that are equal from reset, and th
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "APB addresses are word addresses, and no register has fields above bit 15"
+reason = "APB addresses are word addresses, and no writable register has fields above bit 15: SEARCHED, which reaches bit 19, is read-only"
 
 # CROSSINGS
 [[crossing]]

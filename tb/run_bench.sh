@@ -50,16 +50,17 @@ mkdir -p "$out"
 # The bench never sets a parameter of the design, so another row count is built from a copy
 # of the top level whose default is changed, named in a file list of its own.
 if [ "$rows" != 16 ]; then
-  top=rtl/seaward_me.sv
-  [ "$(grep -c -x '  parameter int ARRAY_ROWS = 16' "$top")" = 1 ] ||
-    give_up "$top does not declare ARRAY_ROWS = 16 on a line of its own"
-  [ "$(grep -c -x "$top" "$list")" = 1 ] || give_up "$list does not name $top"
-  sed "s/^  parameter int ARRAY_ROWS = 16\$/  parameter int ARRAY_ROWS = $rows/" "$top" > "$out/seaward_me.sv"
-  sed "s#^$top\$#$out/seaward_me.sv#" "$list" > "$out/bench.f"
+  design_top=rtl/seaward_me.sv
+  [ "$(grep -c -x '  parameter int ARRAY_ROWS = 16' "$design_top")" = 1 ] ||
+    give_up "$design_top does not declare ARRAY_ROWS = 16 on a line of its own"
+  [ "$(grep -c -x "$design_top" "$list")" = 1 ] || give_up "$list does not name $design_top"
+  sed "s/^  parameter int ARRAY_ROWS = 16\$/  parameter int ARRAY_ROWS = $rows/" "$design_top" > "$out/seaward_me.sv"
+  sed "s#^$design_top\$#$out/seaward_me.sv#" "$list" > "$out/bench.f"
   list=$out/bench.f
 fi
 
 # BUILD
+top=seaward_me_tb
 if [ "$sim" = verilator ]; then
   sim_build() {
     verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
