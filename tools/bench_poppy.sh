@@ -1,7 +1,7 @@
 sim_build() {
-  poppy elab -f "$list" --top seaward_me_tb --timescale 1ns/1ps --cache "$out/cache"
+  poppy elab -f "$list" --top "$top" --timescale 1ns/1ps --threads 4 --build-threads 4 --cache "$out/$top"
 }
 
 sim_run() {
-  poppy sim -f "$list" --top seaward_me_tb --timescale 1ns/1ps --cache "$out/cache" --seed 1 "$@"
+  poppy sim -f "$list" --top "$top" --timescale 1ns/1ps --threads 4 --build-threads 4 --cache "$out/$top" --seed 1 "$@"
 }
