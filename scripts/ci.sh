@@ -36,10 +36,10 @@ step routed python3 scripts/check_routed.py build/layout/finish.rpt signoff/pend
 step routed-selftest bash scripts/check_routed_selftest.sh
 step routed-equivalence make equivalence-routed
 
-# Release 1.1: the functional ECO on the frozen final database, held to
-# the same bars. The patch holds no bench change yet, so the patched copy's
-# design and bench stay out, and the routed ECO netlist's equivalence proof
-# runs past 40 minutes, so it stays out too.
+# Release 1.1: the patched copy's design and bench, and the functional ECO
+# on the frozen final database, held to the same bars. The routed ECO
+# netlist's equivalence proof runs past 40 minutes, so it stays out.
+step eco-function make eco-function
 step eco-layout make eco-layout
 step eco-routed python3 scripts/check_routed.py build/eco/layout/finish.rpt signoff/pending
 
