@@ -269,3 +269,35 @@ project's own checks passed on the same layout. The insertion delays come
 from the view sessions of that layout, the edge distances from ``make
 edges``, the chain lengths from ``make checks``, and the pin positions from
 the committed LEF.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one read-only register, SEARCHED at 0x030,
+which gives the number of searched result beats of the last frame (see the
+interface document). Firmware reads it after DONE. It reads 0 while
+STATUS.BUSY reads 1, and in release 1.0 the same address reads 0 with
+``apb_pslverr``. The change was laid into the routed 1.0 database as a
+functional ECO (``eco/README.rst``), so the block looks the same to the
+chip except where this section says otherwise.
+
+- Views. The 1.1 views are committed as ``views/seaward_me_1.1.lef``,
+  ``views/seaward_me_1.1_slow.lib`` and ``views/seaward_me_1.1_fast.lib``.
+  The LEF is byte for byte the 1.0 LEF: outline, pins, supply straps and
+  obstructions did not change. The timing models are written from the ECO
+  layout and differ from 1.0's in small amounts across their tables, since
+  the ECO rerouted nets near the port registers and gave ``apb_prdata`` a
+  new read path.
+- Scan. The 21 new flip-flops are in chain 6, behind the flip-flop nearest
+  to them, so chain 6 holds 1,407 flip-flops and now inverts from
+  ``scan_in[6]`` to ``scan_out[6]``. A load takes 1,407 shift cycles. The
+  other chains are as in 1.0. Pattern generation must use the 1.1 netlist.
+- Clocks. The counter's 20 flip-flops hang on a new clock gate and one
+  buffer under it, which the ECO placed and did not balance against the
+  tree. They are the latest ``core_clk`` sinks: the insertion delay at SS
+  runs from 214.5 to 340.7 ps (1.0: 214.3 to 295.8 ps), and at FF from
+  130.6 to 202.6 ps (1.0: 130.3 to 181.7 ps). ``apb_clk`` runs from 69.5 to
+  85.7 ps at SS and from 43.8 to 54.5 ps at FF. No port register moved: the
+  port-register clock check gives the same spread as in 1.0. These figures
+  come from the view sessions of the ECO layout (``make eco-views``).
+- Port budgets, pins, supply and abutment are those of 1.0.

@@ -15,3 +15,19 @@ seaward_me,setup_slack_ns,0.01765
 seaward_me,synth_cells,67562
 seaward_me,timed_endpoints,89953
 seaward_me,wire_length_um,865436
+seaward_me-searched,bench_array_rows,16
+seaward_me-searched,bench_cycles_per_ref,256
+seaward_me-searched,cell_area_um2,14216.8
+seaward_me-searched,core_area_um2,37759.2
+seaward_me-searched,cycles_per_ref_at_16_rows,256
+seaward_me-searched,die_area_um2,39481.8
+seaward_me-searched,excepted_endpoints,2484
+seaward_me-searched,exceptions,11
+seaward_me-searched,hold_slack_ns,0.008168
+seaward_me-searched,max_delays_ns,0.667
+seaward_me-searched,period_ns,0.667
+seaward_me-searched,power_mw,143.393
+seaward_me-searched,setup_slack_ns,0.01709
+seaward_me-searched,synth_cells,67417
+seaward_me-searched,timed_endpoints,90039
+seaward_me-searched,wire_length_um,874733
