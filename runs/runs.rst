@@ -91,6 +91,25 @@ figure.
      - 0
      - 27,247
 
+   * - :doc:`08_functional_eco` (release 1.0 rebuilt, new machine)
+     - b8de465
+     - sign-off, SIGNOFF PASS
+     - +12.5 (SS, extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 27,247
+   * - :doc:`08_functional_eco` (functional ECO, release 1.1)
+     - 8fde498
+     - sign-off, SIGNOFF PASS
+     - +4.7 (SS, extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 27,259
+
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the
 release run's timing reports: the worst setup, hold and ``running_best``
