@@ -157,6 +157,15 @@ through (chain 6 with 1,407 flip-flops, inverting), the four-state reset,
 SLVT 4.6% of 85,569 cells, utilization 72.2%, port-register clocks and
 ``running_best`` at +61.0 ps.
 
+The release run, ``signoff run signoff/seaward_me-searched.toml --release
+-j 8`` on commit 88288f8, which holds the record, ended::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS seaward_me-searched: 31 passed; not applicable: antenna, levels, faults
+
+Commit 88288f8 is tagged v1.1.
+
 Not checked
 -----------
 

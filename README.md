@@ -22,7 +22,12 @@ The RTL was frozen at commit dc2ca39 and changed after it for four reasons
 from reports (see the specification, Outline). Layout and sign-off figures
 come from the run recorded as "Views and the recorded sign-off" in `runs/`,
 made from commit 22b4e2b (RTL of eda53b4). The records give the reports
-behind them, and `runs/signoff.csv` holds the recorded figures.
+behind them, and `runs/signoff.csv` holds the recorded figures. The table
+gives release 1.0. The whole sign-off of 1.0 on the layout rebuilt at
+commit b8de465 gave the same figures (`runs/08_functional_eco.rst`). The
+last three rows are the targets of the 1.1 ECO, from the whole sign-off of
+its configuration at commit 8fde498, and the Releases section gives its
+other figures.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -43,58 +48,64 @@ behind them, and `runs/signoff.csv` holds the recorded figures.
 | crossings | every crossing with its scheme | reset, synchronizer and qualified schemes pass in func | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 (one more proved equivalent), 16 of 20 in control logic | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record written from that run; the release run passed 30 with the record compared | met |
+| 1.1 ECO: cells added | at most 600 | 556 | met |
+| 1.1 ECO: cells moved | 0 | 0 | met |
+| 1.1 ECO: nets rerouted | at most 3,000 | 2,654 | met |
 
 ## What is closed and what is open
 
-The block is signed off: the whole sign-off of commit 22b4e2b, run on a
-layout rebuilt from an empty build folder, ended in SIGNOFF PASS, and the
-project's own checks (scan shift through every chain, the four-state reset
-simulation, Vt mix, utilization, port-register clocks and `running_best`)
-passed on the same layout. `signoff/pending` is empty.
+Both releases are signed off. On a new machine, with the layout rebuilt from
+an empty build folder at commit b8de465, the whole sign-off of 1.0 ended in
+SIGNOFF PASS (30 passed, the record compared 18 of 18 with equal figures)
+and that of the ECO configuration in SIGNOFF PASS (30 passed, its record
+written). The project's own checks (scan shift through every chain, the
+four-state reset simulation, Vt mix, utilization, port-register clocks and
+`running_best`) passed on both layouts. `signoff/pending` is empty.
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`), the reference model and its cases, the self-checking testbench
-(12 runs, all passing on the RTL at R = 16 and R = 8), the full-size RTL,
-the constraints for both modes, synthesis, equivalence of the synthesized
-and the routed netlists with the RTL, floorplan, power grid, scan insertion
-and stitching, placement, clock trees, routing, fill, the GDS, the ECO
-stage, the hand-off views (the LEF and the two timing models committed in
-`views/` and proved equal to a fresh build) and the layout picture.
+(12 runs, all passing on the RTL at R = 16 and R = 8, and 13 in the 1.1
+copy), the full-size RTL, the constraints for both modes, synthesis,
+equivalence of the synthesized and the routed netlists with the RTL,
+floorplan, power grid, scan insertion and stitching, placement, clock
+trees, routing, fill, the GDS, the ECO stage, the hand-off views of both
+releases (committed in `views/` and proved equal to a fresh build), the
+layout picture and the functional ECO of 1.1.
 
-Release 1.0 is this layout: `signoff run --release` on commit 5477558
-ended in SIGNOFF PASS (30 passed, the record compared 18 of 18 figures).
-Later commits change only documents. `make signoff THREADS=8` on a fresh
-clone of ee87184 with an empty build folder gave SIGNOFF PASS again, with
-equal figures, and the own checks passed.
+Open:
 
-Open: nothing in `signoff/pending`. Four mutants of the main draw survive
-within the bar, and the verification notes give the reason for each. The
-SRAM macros have typical-only timing and no layout in the kit, so every
-macro path, the power and the IR drop are estimates, and DRC and LVS did
-not look inside the macros.
+- Mutant 100 of the control draw breaks the rule that results equal the
+  model's on one seeded slow-cache run, and no bench run catches it yet.
+  The bars pass (26 of 30, 16 of 20), and mutants 94, 96 and 101 change
+  nothing at the ports (verification notes).
+- The saturation of SEARCHED is seen only in the `searched` run of
+  `tb/run_bench.sh`, which forces the counter from a wrapper, not in
+  sign-off's bench.
+- The routed ECO netlist's own equivalence proof did not finish in its
+  2,505 s budget; sign-off's equiv and rtl checks passed on it.
+- The SRAM macros have typical-only timing and no layout in the kit, so
+  every macro path, the power and the IR drop are estimates, and DRC and
+  LVS did not look inside the macros. DRC ran on 82 of the die's 408
+  windows.
 
-## Release 1.1 (functional ECO, in progress)
+## Releases
 
-Release 1.1 adds the read-only SEARCHED register at 0x030 as a functional
-ECO on the routed 1.0 database (`eco/README.rst`). It is not signed off.
-On the ECO layout of commit 74d4cc3 plus the clock buffer under the new
-clock gate (this commit), `signoff run signoff/seaward_me-searched.toml
---only clocks,frozen,goals,rebuilt,slack,electrical` passed clocks (16/16),
-frozen (7/7), rebuilt (3/3), slack (39/39, setup +17.1 ps at SS, hold
-+8.2 ps at FF) and electrical (13/13), and failed goals in that partial run.
-An earlier partial run passed rtl with the projection registers listed
-under `[[retimed]]`. The ECO adds 22 registers, 506 gates and one clock
-buffer, removes 466 gates, moves no cell of 1.0 and reroutes 1,848 nets;
-chain 6 grows to 1,407 flip-flops. The 1.1 LEF equals the 1.0 LEF.
+| release | commit | sign-off | contents |
+|---|---|---|---|
+| 1.0 | ee87184 (tag v1.0) | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
+| 1.1 | 88288f8 (tag v1.1) | `signoff run signoff/seaward_me-searched.toml --release` on 88288f8: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
 
-Open for 1.1: the bench, model and case changes for SEARCHED are not yet
-in `eco/searched.patch` (it holds the RTL change only), so the patched
-copy's design and bench checks and the whole sign-off of the ECO
-configuration have not been run, nor `--release`. The routed ECO netlist's
-equivalence proof ended undecided at its 2,505 s budget. Of the control
-draw's survivors, 94, 96 and 101 change nothing at the ports (reasons in the
-verification notes); mutant 100 breaks the result rule on one slowcache seed
-and has no directed test yet, so it stays open.
+Release 1.1 counts the searched result beats of each frame for firmware
+(`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
+bench, model, cases and documents is `eco/searched.patch`, which make
+applies to a copy. The ECO adds 22 registers, 506 gates, one clock buffer
+and 27 repair buffers, removes 466 gates, moves no cell of 1.0 and reroutes
+2,654 nets by sign-off's count (goals 600, 0 and 3,000). Chain 6 grows to
+1,407 flip-flops. The 1.1 LEF equals the 1.0 LEF. Its whole sign-off with
+`--record` (commit 8fde498) passed 30 checks: setup +17.1 ps at SS in func
+(+135.8 at TT, +170.2 at FF), shift +237.5 ps, hold +8.2 ps at FF, IR 2.43%,
+power 143.4 mW; the own checks passed on its layout. The run record is
+`runs/08_functional_eco.rst`.
 
 ## Running
 
@@ -107,16 +118,21 @@ bench, coverage and mutant checks, synthesizes, proves the netlist equal to
 the RTL, places the design, runs the early sign-off on the placed DEF, holds
 the placed design to the floorplan and scan targets, builds the clock trees,
 routes and finishes the layout, holds the routed report to its bars and
-proves the routed netlist equal to the RTL. It prints one line per step and
-ends on a count.
+proves the routed netlist equal to the RTL. For release 1.1 it then runs
+sign-off's design and bench checks on the patched copy, and the ECO stage
+on the 1.0 layout, whose routed report it holds to the same bars. It prints
+one line per step and ends on a count.
 
-`make signoff` rebuilds everything from the RTL to the GDS, runs the ECO,
-writes the views, runs the whole sign-off and the project's own checks.
+`make signoff` builds and signs off both releases: for 1.0 everything from
+the RTL to the GDS, the views, the whole sign-off and the project's own
+checks, then for 1.1 the patched copy, its synthesis, the ECO on the 1.0
+final database, its views, the whole sign-off of
+`signoff/seaward_me-searched.toml` and the own checks on the ECO layout.
 Other targets: `make synth`, `make place`, `make finish`, `make eco`,
 `make views` (and `make update-views` to renew the committed ones),
 `make check-views`, `make checks`, `make picture`, `make edges`,
-`make bench`, `make equivalence`. A stage reruns when the content of its
-inputs changes.
+`make bench`, `make equivalence`, and for 1.1 the `eco-*` targets listed in
+`eco/README.rst`. A stage reruns when the content of its inputs changes.
 
 ## Tools
 
