@@ -135,3 +135,18 @@ Known limits
   neighbours, which the repair round and sign-off time like any other skew.
   Without it the clock gate (ICGx1) drove its 20 flip-flops at a slew of
   122 ps, above the 60 ps limit of the clocks check.
+- The stage reads the constraints before it creates the cone, and the
+  crossing bound of ``constraints/core.sdc`` finds its endpoints as it is
+  read. The new paths from the counter into ``apb_prdata`` therefore have
+  no bound inside the stage, whose repair reports them at about -800 ps.
+  The finish and the repair round read the constraints again and time them
+  against the 667 ps bound.
+
+Results
+-------
+
+The ECO of release 1.1 added 556 cells by sign-off's count (the 529 above,
+24 hold buffers of the stage and 3 of the repair round), moved none,
+removed 466 and rerouted 2,654 nets, so the three goals pass. Its whole
+sign-off and the release run ended in SIGNOFF PASS. The run record
+``runs/08_functional_eco.rst`` gives the figures stage by stage.
