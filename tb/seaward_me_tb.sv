@@ -89,6 +89,7 @@ module seaward_me_tb;
   int       pause_min = 0;
   int       pause_max = 0;
   int       pause_percent = 100;  // share of those windows that pause
+  int       pause_cycles [$];     // pause of each window of pause_ref in frame order, if given
   bit       wreq_hold = 0;        // wreq_ready held at 0
   bit       res_hold = 0;         // res_ready follows res_drip alone
   bit       res_drip = 0;
@@ -153,6 +154,8 @@ module seaward_me_tb;
   // WINDOW CACHE
   logic [31:0] cache_addr [$];
   longint      cache_due [$];
+  int          cache_order [$];            // earlier requests of the same reference in the frame
+  int          ref_requests [8] = '{default: 0};
   int          cache_row = 0;
 
   // APB MONITOR
@@ -407,6 +410,7 @@ module seaward_me_tb;
         requests++;
         cache_addr.push_back(wreq_addr);
         cache_due.push_back(edge_number + longint'($urandom_range(latency_max, latency_min)));
+        cache_order.push_back(ref_requests[wreq_addr[30:28]]++);
       end
     end
 
@@ -451,19 +455,26 @@ module seaward_me_tb;
     if (!frame_open) begin
       cache_addr.delete();
       cache_due.delete();
+      cache_order.delete();
       cache_row = 0;
     end
     if (cache_addr.size() > 0 && cache_due[0] <= core_edges + 1 && pace(ROWS)) begin
       wdat_valid = 1;
       wdat_data  = window_row(cache_addr[0], cache_row);
       cache_row++;
-      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref &&
-          (pause_percent >= 100 || $urandom_range(99) < pause_percent))
-        cache_due[0] = core_edges + 1 + longint'($urandom_range(pause_max, pause_min));
+      if (cache_row == SEED_LAST_ROW + 1 && int'(cache_addr[0][30:28]) == pause_ref) begin
+        if (pause_cycles.size() > 0) begin
+          if (cache_order[0] < pause_cycles.size())
+            cache_due[0] = core_edges + 1 + longint'(pause_cycles[cache_order[0]]);
+        end else if (pause_percent >= 100 || $urandom_range(99) < pause_percent) begin
+          cache_due[0] = core_edges + 1 + longint'($urandom_range(pause_max, pause_min));
+        end
+      end
       if (cache_row == 32) begin
         cache_row = 0;
         void'(cache_addr.pop_front());
         void'(cache_due.pop_front());
+        void'(cache_order.pop_front());
       end
     end else begin
       wdat_valid = 0;
@@ -801,6 +812,7 @@ module seaward_me_tb;
     res_next   = 0;
     res_total  = 7 * block_count;
     requests   = 0;
+    ref_requests = '{default: 0};
     foreach (searched[b]) searched[b] = 0;
     foreach (first_beat_edge[b]) first_beat_edge[b] = 0;
   endfunction
@@ -1347,6 +1359,20 @@ module seaward_me_tb;
     pause_min = 200;
     pause_max = 400;
     run_case("projection");
+
+    // With the first three sixth windows held 300 cycles, block 19's rank 4 is decided while
+    // the partner slot of its window takes block 20's sixth window, and block 20's rank 1 is
+    // ready on a complete window. The array must run block 20's rank 1 first. Block 20's pause
+    // is stepped by 16 cycles, so that at some step rows 24 to 30 would meet the first 16 row
+    // reads of a search launched on that macro.
+    load_case("workload");
+    picks = '{17, 18, 19, 20, 21, 22};
+    compose_frame(picks);
+    for (int pause = 192; pause <= 288; pause += 16) begin
+      pause_cycles = '{300, 300, 300, pause};
+      run_frame();
+    end
+    pause_cycles = '{};
     pause_ref = -1;
 
     // At 56 to 70 cycles of latency a block's rank 1 becomes known in the cycles around the
