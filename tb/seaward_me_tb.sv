@@ -1372,7 +1372,7 @@ module seaward_me_tb;
       pause_cycles = '{300, 300, 300, pause};
       run_frame();
     end
-    pause_cycles = '{};
+    pause_cycles.delete();
     pause_ref = -1;
 
     // At 56 to 70 cycles of latency a block's rank 1 becomes known in the cycles around the
