@@ -61,9 +61,12 @@ offered in every cycle. The backpressure and slowcache runs stream the same
 case with slower ports and judge its results only.
 
 In two resets of the core_reset run ``wreq_ready`` is held at 0 from START
-until the reset, so that a window request waits when the pin falls. In the
-schedule run the rows of every reference-6 window pause after row 23, and
-in the slowcache run those of one reference-6 window in five (see Runs).
+until the reset, so that a window request waits when the pin falls. The
+cache can hold back rows 24 to 31 of reference-6 windows after row 23. The
+slowcache run does so for one window in five, drawn at random. The schedule
+run holds every such window of its projection frame for a random time, and
+in one workload frame it gives each of the first four windows a set number
+of cycles (see Runs).
 
 After every engine reset ``res_ready`` and ``wreq_ready`` are 1 from the
 first cycle after ``core_rst_n`` rises until the first result beat and the
@@ -174,17 +177,19 @@ apb_reset     short                    APB reset alone in mid-frame with rows go
                                        until the end, START refused, reset values,
                                        no false start; APB reset while idle and in
                                        test_mode
-schedule      drops, projection        40 blocks without a survivor back to back at     throughput, seed rows ahead of a
-                                       most 256 x 16 / R cycles per searched            complete window, decisions of two
+schedule      drops, projection,       40 blocks without a survivor back to back at     throughput, seed rows ahead of a
+              workload                 most 256 x 16 / R cycles per searched            complete window, decisions of two
                                        reference; 14 copies of a block that searches    blocks in one cycle, survivors of
-                                       every reference, each of blocks 3 to 10 at most  the older block first
-                                       256 x 16 / R cycles per searched reference;
+                                       every reference, each of blocks 3 to 10 at most  the older block first, no search
+                                       256 x 16 / R cycles per searched reference;      on a macro that is being filled
                                        rows 24 to 31 of reference-6 windows held back
-                                       200 to 400 cycles; drops blocks 0 to 3 at every
-                                       latency from 56 to 70 cycles
+                                       200 to 400 cycles; workload blocks 17 to 22
+                                       with the rows of block 20's sixth window
+                                       resuming at seven set points; drops blocks 0 to
+                                       3 at every latency from 56 to 70 cycles
 ============= ======================== ================================================ =========================================
 
-The schedule run builds its first, second and last frames from blocks of a case,
+The schedule run builds all but its third frame from blocks of a case,
 and the interleave run its second frame. A block's beats depend on its own
 descriptor and pixels alone, so blocks can be repeated and reordered, each
 with the beats of the case. The last flag is moved to the frame's last
@@ -218,6 +223,19 @@ could change a result or cost time:
   those rows back for 200 to 400 cycles leaves the array idle with a decided
   rank 1 whose window is incomplete. In the projection case, block 0 ranks
   reference 6 first.
+- A survivor whose window is complete may still have to wait, because the
+  partner slot on its macro is being filled. The fourth frame sets this up
+  with workload blocks 17 to 22. The reference-6 windows of blocks 17 to 19
+  are held back 300 cycles. Block 19 then decides its rank 4 (reference 2)
+  in slot 0 while slot 1 takes block 20's sixth window, and block 20's rank
+  1 is ready on a complete window when the array frees, 240 cycles after
+  row 23 of that window. The array must run block 20's rank 1. The frame is
+  run seven times, with block 20's window held back 192 to 288 cycles in
+  steps of 16, so that rows 24 to 30 come back before, during and after the
+  first 16 row reads of the search that follows. A read that met one of
+  these writes would return the macro's previous row and change the cost of
+  every candidate that uses it. Mutant 100 of the sign-off's control draw
+  fails here (see the verification notes).
 - With a 32-cycle cache, rank 1 of a block is known 250 cycles after the
   last candidate of its reference-0 search, which is 218 cycles plus the
   latency. The search that runs while its windows are fetched leaves its
