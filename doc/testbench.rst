@@ -436,6 +436,13 @@ not kept show that the new checks fail on a bad input:
 
 We did not run the 8-row build with these checks.
 
+With the workload frame of blocks 17 to 22 added to the schedule run, the
+twelve runs pass at 16 rows in Verilator and with ``--sim`` and the
+four-state simulator. The schedule run took 1.5 s in Verilator and 1.2 s in
+the other simulator, and the twelve runs about 8.6 s and 7.7 s together.
+The workload run still prints ``cycles_per_ref 256.0``. We did not run the
+8-row build with this frame.
+
 What is not checked
 -------------------
 
