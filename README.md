@@ -93,8 +93,8 @@ copy's design and bench checks and the whole sign-off of the ECO
 configuration have not been run, nor `--release`. The routed ECO netlist's
 equivalence proof ended undecided at its 2,505 s budget. Of the control
 draw's survivors, 94, 96 and 101 change nothing at the ports (reasons in the
-verification notes); mutant 100 breaks the result rule on one slowcache seed
-and has no directed test yet, so it stays open.
+verification notes). Mutant 100 is now caught by a directed frame of the
+schedule run, and the mutation check counts 17 of 20 in control logic.
 
 ## Running
 
