@@ -74,10 +74,12 @@ layout picture and the functional ECO of 1.1.
 
 Open:
 
-- Mutant 100 of the control draw breaks the rule that results equal the
-  model's on one seeded slow-cache run, and no bench run catches it yet.
-  The bars pass (26 of 30, 16 of 20), and mutants 94, 96 and 101 change
-  nothing at the ports (verification notes).
+- Mutants 94, 96 and 101 of the control draw survive and change nothing at
+  the ports, and 1, 4, 5 and 25 of the main draw survive, each with its
+  reason in the verification notes. Mutant 100, which broke the rule that
+  results equal the model's, is now caught by a directed frame of the
+  schedule run (control draw 17 of 20 in a mutation check of the base
+  bench, bar 14).
 - The saturation of SEARCHED is seen only in the `searched` run of
   `tb/run_bench.sh`, which forces the counter from a wrapper, not in
   sign-off's bench.
