@@ -75,7 +75,8 @@ layout picture and the functional ECO of 1.1.
 Open:
 
 - Mutants 94, 96 and 101 of the control draw survive and change nothing at
-  the ports, and 1, 4, 5 and 25 of the main draw survive, each with its
+  the ports, and 1, 4, 5 and 25 of the main draw survive (25 is numbered
+  26 in the draw of the 1.1 copy), each with its
   reason in the verification notes. Mutant 100, which broke the rule that
   results equal the model's, is now caught by a directed frame of the
   schedule run (control draw 17 of 20 in a mutation check of the base
