@@ -157,14 +157,38 @@ through (chain 6 with 1,407 flip-flops, inverting), the four-state reset,
 SLVT 4.6% of 85,569 cells, utilization 72.2%, port-register clocks and
 ``running_best`` at +61.0 ps.
 
-The release run, ``signoff run signoff/seaward_me-searched.toml --release
--j 8`` on commit 88288f8, which holds the record, ended::
+The first release run, ``signoff run signoff/seaward_me-searched.toml
+--release -j 8`` on commit 88288f8, which holds the record, ended in
+SIGNOFF PASS with 31 passed and the record compared 18 of 18.
 
-   PASS  goals        5 of 5 items passed, 0 s
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS seaward_me-searched: 31 passed; not applicable: antenna, levels, faults
+Mutant 100
+----------
 
-Commit 88288f8 is tagged v1.1.
+After that run a directed frame of the schedule run (testbench notes)
+caught mutant 100 of the control draw, which had broken the rule that
+results equal the model's. The frame changes the base bench, and the patch
+was rebuilt on it, so both configurations were signed off again on the
+same layout, one run at a time:
+
+- ``signoff run signoff/seaward_me.toml -j 8`` on commit e71a325: SIGNOFF
+  PASS, 30 passed, the record compared 18 of 18 with equal figures.
+  Mutants 26 of 30 and 17 of 20 in control logic (was 16), survivors 1, 4,
+  5, 25, 94, 96 and 101.
+- ``signoff run signoff/seaward_me-searched.toml --release -j 8`` on commit
+  e71a325::
+
+     PASS  frozen       7 of 7 items passed
+     PASS  mutants      2 of 2 items passed
+     PASS  goals        5 of 5 items passed, 0 s
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS seaward_me-searched: 31 passed; not applicable: antenna, levels, faults
+
+  The copy's draw numbers the main survivor 25 as 26, and mutant 100 is
+  caught there too.
+
+Commit e71a325 is tagged v1.1. The 12 base runs also passed at R = 8
+(Verilator) and the patched copy's 13 runs in both simulators on this
+commit.
 
 Not checked
 -----------
@@ -173,4 +197,5 @@ Not checked
   ``tb/run_bench.sh``, which forces the counter near its top from a wrapper
   and so cannot run in sign-off's bench.
 - DRC ran on 82 of the die's 408 windows, as for 1.0.
-- Mutant 100 of the control draw still survives the patched bench.
+- Mutants 94, 96 and 101 of the control draw survive, with their reasons
+  in the verification notes.

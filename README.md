@@ -46,7 +46,7 @@ other figures.
 | size | about 80,000 placed instances | 67,562 synthesized, 85,479 placed | -- |
 | routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | met |
 | crossings | every crossing with its scheme | reset, synchronizer and qualified schemes pass in func | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 (one more proved equivalent), 16 of 20 in control logic | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 (one more proved equivalent), 16 of 20 in control logic; 17 of 20 with the directed frame for mutant 100 (sign-off of e71a325) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record written from that run; the release run passed 30 with the record compared | met |
 | 1.1 ECO: cells added | at most 600 | 556 | met |
 | 1.1 ECO: cells moved | 0 | 0 | met |
@@ -55,10 +55,10 @@ other figures.
 ## What is closed and what is open
 
 Both releases are signed off. On a new machine, with the layout rebuilt from
-an empty build folder at commit b8de465, the whole sign-off of 1.0 ended in
-SIGNOFF PASS (30 passed, the record compared 18 of 18 with equal figures)
-and that of the ECO configuration in SIGNOFF PASS (30 passed, its record
-written). The project's own checks (scan shift through every chain, the
+an empty build folder at commit b8de465, the whole sign-off of 1.0 on
+commit e71a325 ended in SIGNOFF PASS (30 passed, the record compared 18 of
+18 with equal figures), and the release run of the ECO configuration on the
+same commit in SIGNOFF PASS (31 passed, its record compared 18 of 18). The project's own checks (scan shift through every chain, the
 four-state reset simulation, Vt mix, utilization, port-register clocks and
 `running_best`) passed on both layouts. `signoff/pending` is empty.
 
@@ -96,7 +96,7 @@ Open:
 | release | commit | sign-off | contents |
 |---|---|---|---|
 | 1.0 | ee87184 (tag v1.0) | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
-| 1.1 | 88288f8 (tag v1.1) | `signoff run signoff/seaward_me-searched.toml --release` on 88288f8: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
+| 1.1 | e71a325 (tag v1.1) | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared (an earlier release run on 88288f8, before the bench change for mutant 100, passed too) | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
@@ -105,7 +105,8 @@ applies to a copy. The ECO adds 22 registers, 506 gates, one clock buffer
 and 27 repair buffers, removes 466 gates, moves no cell of 1.0 and reroutes
 2,654 nets by sign-off's count (goals 600, 0 and 3,000). Chain 6 grows to
 1,407 flip-flops. The 1.1 LEF equals the 1.0 LEF. Its whole sign-off with
-`--record` (commit 8fde498) passed 30 checks: setup +17.1 ps at SS in func
+`--record` (commit 8fde498, figures compared equal by the release run on
+e71a325) passed 30 checks: setup +17.1 ps at SS in func
 (+135.8 at TT, +170.2 at FF), shift +237.5 ps, hold +8.2 ps at FF, IR 2.43%,
 power 143.4 mW; the own checks passed on its layout. The run record is
 `runs/08_functional_eco.rst`.
