@@ -90,3 +90,4 @@ include flow/layout.mk
 include flow/views.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/1600/grade.mk
