@@ -333,6 +333,48 @@ if {$stage eq "place" && [llength $west_column] && [llength $east_column]} {
   }
   verdict [expr {[llength $dense] == 0}] region_density \
     "[join $figures {, }] of the rows (limit [expr {round(100 * $region_density_max)}] %)"
+
+  # The array's flip-flops must stand in its fence, or where no fence is
+  # drawn, in the regions that ARRAY_REGION names (by default the channel
+  # and the west strip, so that the south strip keeps to the control units).
+  set array_boxes [dict create channel [dict get $regions channel] west [dict get $regions west]]
+  set fence_boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $fence_boxes]} {
+    set boxes $fence_boxes
+    set where "the fence"
+  } else {
+    set names [setting ARRAY_REGION {channel west}]
+    set boxes [lmap name $names {dict get $array_boxes $name}]
+    set where [join $names " and "]
+  }
+  set array_flops 0
+  set inside 0
+  foreach inst $cells {
+    if {![string match {u_array.*} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr array_flops
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach bounds $boxes {
+      lassign $bounds x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        incr inside
+        break
+      }
+    }
+  }
+  set array_share_min [setting ARRAY_SHARE 0.95]
+  set share [expr {$array_flops ? double($inside) / $array_flops : 0.0}]
+  verdict [expr {$array_flops > 0 && $share >= $array_share_min}] array_region \
+    [format "%d of %d array flip-flops (%.1f %%) in %s (at least %.0f %%)" $inside $array_flops \
+      [expr {100 * $share}] $where [expr {100 * $array_share_min}]]
 }
 
 # SCAN CHAINS
