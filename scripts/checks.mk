@@ -9,6 +9,7 @@ CHECK_SPEF ?= $(LAYOUT_DIR)/final.spef
 CHECK_SCAN_REPORT ?= $(LAYOUT_DIR)/scan_chains.rpt
 CHECK_SDC ?= constraints/func.sdc
 CHECK_TIMEOUT ?= 1800
+CHECK_VT_LIMIT ?= 28
 CHECK_THREADS := 4
 CHECK_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
@@ -98,7 +99,7 @@ check-reset-selftest:
 # VT MIX
 check-vt:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/vt_mix.py $(CHECK_NETLIST) > $(CHECK_DIR)/vt_mix.log 2>&1; \
+	@python3 scripts/vt_mix.py $(CHECK_NETLIST) --limit $(CHECK_VT_LIMIT) > $(CHECK_DIR)/vt_mix.log 2>&1; \
 	$(call check_verdict,$(CHECK_DIR)/vt_mix.log,vt_mix)
 
 # A copy of the netlist with every LVT cell renamed to SLVT must fail.

@@ -168,7 +168,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $estimate_hold_margin
 fence_adopt

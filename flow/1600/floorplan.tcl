@@ -245,6 +245,9 @@ set fence_line [fence_report]
 puts $fence_line
 
 # SOUTH PINS
+# The grade drops into the place of release 1.1, whose south pins the pin
+# placer chose from that netlist. Each south pin takes its shape from the
+# committed abstract of release 1.1.
 set south_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -252,21 +255,30 @@ foreach bterm [$block getBTerms] {
     lappend south_pins $name
   }
 }
-set group_args {}
-foreach group $south_pin_groups {
-  set members {}
-  foreach pattern $group {
-    foreach name $south_pins {
-      if {[string match $pattern $name]} {
-        lappend members $name
-      }
-    }
+set pin_shapes [dict create]
+set abstract [open $drop_in_lef]
+set pin ""
+set layer ""
+foreach line [split [read $abstract] "\n"] {
+  if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+    set layer ""
+  } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+  } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    dict lappend pin_shapes $pin [list $layer $x0 $y0 $x1 $y1]
+  } elseif {[regexp {^  END (\S+)$} $line]} {
+    set pin ""
   }
-  lappend group_args -group_pins [lsort -dictionary $members]
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $west_pin_layer -ver_layers $south_pin_layer \
-  -exclude top:* -exclude right:* -exclude left:* {*}$group_args
+close $abstract
+foreach name $south_pins {
+  if {![dict exists $pin_shapes $name] || [llength [dict get $pin_shapes $name]] != 1} {
+    error "$drop_in_lef gives no single shape for the south pin $name"
+  }
+  lassign [lindex [dict get $pin_shapes $name] 0] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "south pins: [llength $south_pins] placed as in [file tail $drop_in_lef]"
 
 # POWER GRID
 source $flow_dir/pdn.tcl

@@ -50,7 +50,7 @@ grade_script_cts = $(GRADE_FLOW)/cts.tcl
 grade_script_route = $(GRADE_FLOW)/route.tcl
 grade_script_finish = flow/finish.tcl
 grade_script_eco = $(GRADE_FLOW)/eco.tcl
-grade_inputs_floorplan = flow/pdn.tcl flow/scan_insert.tcl flow/pin_order.cfg
+grade_inputs_floorplan = flow/pdn.tcl flow/scan_insert.tcl flow/pin_order.cfg views/$(TOP)_1.1.lef
 grade_inputs_place = flow/scan_stitch.tcl
 grade_inputs_cts = $(call stage_hooks,cts)
 grade_inputs_route = $(call stage_hooks,route)
@@ -157,9 +157,10 @@ grade-update-views: grade-views
 
 # OWN CHECKS
 # The checks of release 1.0 on the grade's layout, netlist, stitch report,
-# patched RTL and constraints.
+# patched RTL and constraints. The Vt check holds the grade to its reserve
+# of 20% of the cells in SLVT, under the limit of 28%.
 GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) LAYOUT_DIR=$(GRADE_LAYOUT) \
-  DESIGN_JSON=$(ECO_DESIGN) CHECK_SDC=constraints/$(GRADE)/func.sdc
+  DESIGN_JSON=$(ECO_DESIGN) CHECK_SDC=constraints/$(GRADE)/func.sdc CHECK_VT_LIMIT=20
 
 grade-checks: $(GRADE_LAYOUT)/eco.odb
 	@$(GRADE_CHECKS_MAKE) checks

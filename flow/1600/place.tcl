@@ -22,7 +22,7 @@ puts "place: [fence_adopt] cells join the fence after timing-driven placement"
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 puts "place: [fence_adopt] cells join the fence after repair"
 detailed_placement -max_displacement $max_displacement
 check_placement

@@ -10,7 +10,18 @@ set constraints_dir [file normalize [file join $flow_dir .. constraints 1600]]
 set core_period 625                  ;# ps, core_clk in func
 
 # FLOORPLAN
-# The same die, pins, macros and channel as release 1.0.
+# The same die, pins, macros and channel as release 1.0. The south pins
+# come from the committed abstract of release 1.1, so that the grade drops
+# into its place.
+set drop_in_lef [file normalize [file join $flow_dir .. views seaward_me_1.1.lef]]
+# PLACEMENT
+# The write data of the window macros leave one register for eight macro
+# pins over both columns. Without a length bound one buffer drove such a
+# net, with 398 ps of wire delay at SS, which the routed repair could not
+# take back. Placement and clock-tree repair buffer every wire longer than
+# this, and routed nets keep what they have.
+set max_wire_length 60               ;# um
+
 # FENCES
 # fence.tcl and the floorplan can hold the array in a fence region: each
 # entry of fences names a region, the module prefixes whose registers it
