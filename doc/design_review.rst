@@ -221,3 +221,97 @@ from the requirements and the plan alone.
      - That case needs 12 projected windows, two reference-0 windows and the
        running search's, 15 of the 16 slots.
      - ``stress``, ``slowcache``
+
+Review of the 1.6 GHz grade
+---------------------------
+
+The section "The 1.6 GHz grade" of the specification was reviewed from the
+requirements, the grade's limits and that section alone. Runs named here
+are those of the grade's flow (``make grade-eco``) and its sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The tree's skew bound of 30 ps leaves about 1 ps against 5% of
+       625 ps (31.25 ps) for the registers of port paths, and is a target on
+       estimated parasitics, while sign-off measures extracted and derated
+       arrivals.
+     - serious
+     - The section states the sign-off rule: at every corner each register on
+       a port path lies within 5% of the period or 30 ps of the mean arrival.
+       The wide-interface registers are ungated and stand next to their pins,
+       so they share the leaves around the mean. The spread is measured on
+       the routed layout, not taken from the bound.
+     - sign-off ``clocks`` (port skew at SS, TT and FF), own check
+       ``check-port-clock`` on the grade's layout (``make grade-checks``)
+   * - Hold is repaired on extracted routes only in the ECO stage, so a flow
+       that stops after detailed routing can show hold misses, and the plan
+       named no corner, mode or port for the repair.
+     - serious
+     - Every stage repairs hold at the fast corner with the slow one loaded,
+       on the constraints with ``scan_en`` and ``test_mode`` free, so shift
+       and capture paths and the port inputs are repaired together. CI runs
+       the grade's flow through the ECO stage and judges the report written
+       after it.
+     - CI steps ``grade-layout`` and ``grade-routed``; sign-off ``slack``
+       (hold in func and shift at SS, TT and FF)
+   * - The window-register to absolute-difference path keeps about 4 ps at
+       625 ps, and only without a hold buffer. The ECO's 10 ps hold margin
+       could add one again where the short path holds by under 10 ps.
+     - serious
+     - Hold repair sizes and buffers only where setup keeps its slack, and
+       the section gives the fallback: a register stage on ``win_next`` at the
+       boundary rows, an RTL change that the grade does not make.
+     - sign-off ``slack`` (setup at SS); the rows' clock figures with
+       ``scripts/array_paths.tcl`` in the run record "Layout of the 1.6 GHz
+       grade"
+   * - Port budgets left out the setup uncertainty: ``res`` has 625 - 365 -
+       20 = 240 ps inside the block, not 260 ps, and the APB 2,850 ps.
+     - minor
+     - The table gives each port path the period less the port delay and the
+       uncertainty.
+     - sign-off ``slack`` (port paths in func at SS)
+   * - The stage budget counted no skew, and the table mixed derated report
+       figures with undrated logic.
+     - minor
+     - The section states that the budgets hold with ideal clocks and an
+       allowance of 18 ps for derated branches, and that skew between leaves
+       comes out of the slack that sign-off reports.
+     - sign-off ``slack``
+   * - The running-best estimate of +19 ps is within the error between the
+       flow's extraction and sign-off's, and no check was named for it.
+     - minor
+     - ``running_best`` is its own path group in the constraints, and the own
+       check fails on negative slack of that group at SS on the routed layout.
+     - own check ``check-running-best`` (``make grade-checks``); sign-off
+       ``slack``
+   * - Neither the 28% SLVT limit nor the 20% reserve had a check, and the
+       share had no stated denominator.
+     - minor
+     - The own Vt check counts the SLVT standard cells of the routed netlist
+       against all its standard cells, and on the grade it fails above 20%.
+     - own check ``check-vt`` with a limit of 20% (``make grade-checks``)
+   * - The macro read budget did not say how the macros' 10% derate meets
+       the 5% of every cell, and its figures were not marked as estimates.
+     - minor
+     - The constraints set 10% on the macro cells in place of 5%, not on top
+       of it. The macro read row is marked as an estimate, because the
+       macros have a typical view only.
+     - sign-off ``slack`` (its note names the paths through the macros as
+       estimates)
+   * - Placement with ideal clocks ranked the floorplans poorly: the 1.0
+       floorplan read +8.5 ps there and -63.8 ps after the tree on the
+       netlist synthesized at 625 ps. One step of the fence trials changed
+       two rules at once.
+     - question
+     - The fence of two boxes was also compared after the tree on the
+       netlist synthesized at 590 ps (-142.6 ps setup and -189.7 ps hold,
+       against +5.5 and +4.5 ps without a fence). The membership step is
+       reported as one step.
+     - run record "Floorplan trials of the 1.6 GHz grade"

@@ -808,3 +808,235 @@ and their balance within one clock).
 
 Global routing has not been run, so the congestion at the west pin wall,
 over the west column and in the channel has not been judged yet.
+
+The 1.6 GHz grade
+-----------------
+
+The 1.6 GHz grade is release 1.1, the RTL of release 1.0 with the read-only
+SEARCHED register, laid out anew for ``core_clk`` at 625 ps. It is a drop-in
+for release 1.0, with the same die (167.886 x 235.170 um, 39,481.8 um2), the
+same pins in the same places and order, the same supply pins and the same
+ten macros. Setup is timed at SS (0.63 V, 100 C) with 5% derates, early and
+late, and ``core_clk`` has 20 ps of setup and 8 ps of hold uncertainty.
+
+Only ``core_clk`` shortens. The port budgets stay in picoseconds as the
+interface document gives them (``wdat`` 270 ps, ``blk`` 300 ps, ``wreq``
+270 ps, ``res`` 365 ps), because the logic outside the block does not get
+faster with the clock. The APB keeps 2 ns of ``apb_clk`` at 5 ns. The other
+limits are those of release 1.0:
+
+- SLVT cells at most 28% of all cells
+- IR drop at most 3%
+- signals routed up to M7, supply pins on M9
+- die area at most 39,482 um2
+- at most 256 cycles per searched reference at 16 rows
+
+A search still takes 256 cycles, which at 625 ps is 160 ns in place of
+171 ns.
+
+Path budgets
+~~~~~~~~~~~~
+
+A stage between two LVT scan flip-flops (SDFHx1, 84 ps clock-to-output,
+25 ps setup) has:
+
+- 625 - 20 - 84 - 25 = 496 ps for logic and wire with ideal clocks and no
+  derate;
+- 468 ps once the late derate applies to the clock-to-output and the logic,
+  from ``1.05 (84 + t) + 25 <= 605``;
+- about 450 ps once the clock branches take their derates, for which we
+  keep 18 ps as in release 1.0. The launch branch of the worst path in the
+  1.0 layout was about 178 ps below its common point, close to the 180 ps
+  that the allowance assumes.
+
+The RTL is not cut again for the grade. A stage that release 1.0 cut to
+about 490 ps must fit in 450 ps, and faster cells and a tighter synthesis
+target find the 40 ps.
+
+====================================== =========== ========= ===========================================
+class                                  1.0, 667 ps 625 ps    what takes it
+====================================== =========== ========= ===========================================
+stage between two scan flip-flops      490 ps      450 ps    logic and wire
+window register to absolute difference 505 ps      463 ps    INVx3, OR2x2, seven FAx1 and INVx1 (459 ps
+                                                             in 1.0), and in 1.0 a hold buffer (28.8 ps)
+running best                           490 ps      450 ps    compare of two 16-bit costs and load of
+                                                             24 bits (+61.2 ps in 1.0, about +19 ps at
+                                                             625 ps with the same cells)
+port path, ``wdat`` and ``wreq``       397 ps      355 ps    wire and one flip-flop
+port path, ``blk``                     367 ps      325 ps    wire and one flip-flop
+port path, ``res``                     302 ps      260 ps    wire and one flip-flop
+port path, APB                         3,000 ps    3,000 ps  wire and one flip-flop
+macro read                             346 ps      306 ps    8:1 select and the wire to the read register
+====================================== =========== ========= ===========================================
+
+The worst path of the array in release 1.0 ran from ``win_q[24]`` to
+``ad_q[3][7]`` of row 6 (run record "Worst paths and array placement of
+release 1.0"). It lost 20 ps to the uncertainty, 81.0 ps to the
+clock-to-output, about 21 ps to the setup and 39.6 ps to the skew behind the
+row's window clock gate, which left 505.4 ps for logic and wire. It used
+487.7 ps, of which 458.9 ps went to the INVx3, the OR2x2, the seven FAx1 and
+the INVx1 and 28.8 ps to the hold buffer ``hold20265``. At 625 ps the same
+cells have 463.4 ps. The path then closes by about 4 ps, and only without
+the hold buffer (Hold repair below). The rest of its margin has to come from
+SLVT adders and from the skew of the gated leaves, which cost 13.2 ps on the
+mean path in 1.0. The path also crossed the west column, where the INVx3 and
+the OR2x2 took 130.7 ps, and the floorplan below leaves that crossing
+possible.
+
+The running best closed at +61.2 ps at 667 ps on the extraction of the flow.
+With the same cells it keeps about +19 ps at 625 ps. It must close at SS
+with slack of 0 or more in its own path group, and it still has no
+multicycle or false path.
+
+A port path has the period less the port budget inside the block, counted
+from the mean clock arrival. Every wide interface is registered next to its
+pin, so that time is spent on wire and one flip-flop, with the one gate on
+``res_ready`` and ``wreq_ready`` and the AND gate on the handshake outputs.
+An output flip-flop takes about 88 ps of it with the late derate, which
+leaves ``res`` about 170 ps for wire.
+
+The window read spends 218 ps in the macro, 240 ps with the 10% derate
+that the macro's typical-only view takes. With 20 ps of uncertainty and
+25 ps of setup at the read register, 340 ps remain. The 8:1 select and its
+wire have 324 ps of that once they take the late derate, and about 306 ps
+with the clock allowance.
+
+Synthesis target
+~~~~~~~~~~~~~~~~
+
+Synthesis times the constraints of the grade with ``core_clk`` at 590 ps,
+35 ps below the period, and the layout and sign-off time them at 625 ps.
+Synthesis knows no placement, and paths that it closes at the period come
+out longer once they are placed. With the netlist synthesized at 625 ps the
+clock-tree stage ended at -63.8 ps of setup at SS. The worst path ran from
+``u_fetch.issued_q`` to the port register ``u_fetch.wreq_addr`` through
+about 20 gates, mostly LVT. Synthesized at 590 ps, the same flow ended the
+clock-tree stage at +5.5 ps of setup at SS and +4.5 ps of hold at FF.
+
+=============================== ======== ========================== ==============
+netlist                         cells    area before the scan swap  SLVT cells
+=============================== ======== ========================== ==============
+release 1.0, 667 ps             67,562   11,126.1 um2               1,752 (2.6%)
+grade, synthesized at 625 ps    67,624   11,152.6 um2               3,412 (5.0%)
+grade, synthesized at 590 ps    68,114   11,187.0 um2               4,644 (6.8%)
+=============================== ======== ========================== ==============
+
+The netlist synthesized at 590 ps has 21,471 registers. With the macros it
+fills 63.8% of the frozen core, against 63.7% for release 1.0, and the
+outline holds.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+At SS an SLVT cell is 15 to 20% faster than its LVT twin. At 40 ps of input
+slew and 2.9 fF the worst arc of an INVx1 takes 25.0 ps against 29.8 ps, of
+an FAx1 79.4 ps against 98.7 ps, and of an OA331x1 50.3 ps against 60.7 ps.
+Synthesis and the repairs of the layout take SLVT cells on late paths only.
+Flip-flops and clock buffers stay LVT, and the budgets above use the figures
+of the LVT flip-flop. An SLVT SDFHx1 would launch about 15 ps earlier (about
+55 against 70 ps at 60 ps of clock slew and 1.4 fF), and every hold path
+from it would lose that, the scan shift paths among them.
+
+The limit is 28% of the cells. We hold the share at or under 20% at
+sign-off, so that 8 points stay for later ECOs. In release 1.0 the repairs
+raised it from 2.6% after synthesis to 4.6% of 85,479 cells in the routed
+layout, and the netlist of the grade starts at 6.8%. The routed share is
+given in the run record "Layout of the 1.6 GHz grade".
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the floorplan of release 1.0, with its channel of 55 um and
+its macro places, and gives the placer no region. The layout flow notes
+(Layout flow, A new floorplan) proposed three changes. The channel would be
+sized from the placed array, 67 um between the pin edges in place of 55 um,
+a fence region would hold ``u_array``, and array rows would be kept whole on
+one side of the west column. We tried them at placement with the netlist
+of the grade synthesized at 625 ps, ideal clocks and timing-driven
+placement. Each trial changed only the floorplan and its regions and
+stopped after placement.
+
+=================================================================== ===========
+trial                                                               worst setup
+                                                                    slack at SS
+=================================================================== ===========
+release 1.0 floorplan, channel 55 um, no fence                      +8.5 ps
+channel 67.2 um, no fence                                           -141.4 ps
+channel 67.2 um, fence over the channel, first membership           -384 ps
+channel 67.2 um, fence over the channel                             -181.2 ps
+channel 61 um, fence over the channel                               -174.6 ps
+rows whole, rows 5 to 10 in a west fence, the others in the channel -144.6 ps
+channel 55 um, one fence of two boxes, channel box from y = 70 um   -30.8 ps
+the same, rows and buses only, channel box from y = 70 um           -170.3 ps
+the same, rows and buses only, channel box from y = 80 um           -55.0 ps
+=================================================================== ===========
+
+The wider channel narrows the west strip beside the block buffers from
+28.65 um to 16.45 um. The seed unit, the result unit and the registers of
+the wide interfaces are then stretched along it, and the total negative
+slack went from 0 to -2.65 ns.
+
+The fence over the channel held the registers of ``u_array`` and
+``u_window`` and the logic that only they read. It first gave -384 ps, and
+-181.2 ps (total -2.24 ns) once macro pins counted as members and the
+buffers that repair added inside the region joined it. The placer treats a
+region as exclusive. It keeps every cell that is not a member out of the
+region. The logic that joins the array to the rest of the block (the
+array's control, the seed unit, the scheduler) is therefore pushed to the
+edge of the region or far from it.
+
+Rows kept whole fail on the chain that the array rows form. At the end of a
+dy step row i loads the first window register of row i + 1 (``win_next``,
+256 bits), and every cycle it passes a 36-bit partial sum to row i + 1. Any
+split therefore puts both across the column at its two boundaries, and
+synthesis drives the adders of a row and the hand-over to the row above
+from the same window register outputs. In the trial, rows 5 to 10 stood in
+a fence in the west strip north of the block buffers and the other rows,
+with the window read side, in a fence in the channel. The worst path ran
+from ``win_q[40]`` of row 11 through an inverter that also feeds row 10 in
+the west fence. A register stage on ``win_next`` at the boundary rows would
+carry the hand-over across the column from register to register and leave
+each window register to drive the adders of its own row. That is an RTL
+change, and the grade keeps the RTL as released.
+
+The fence of two boxes, the channel from y = 70 um up and the west strip
+north of the block buffers, came closest with the 1.0 channel. With only
+the rows and buses in it, and the array's control registers left outside,
+it lost more. On the netlist synthesized at 590 ps the fence of two boxes
+ended the clock-tree stage at -142.6 ps of setup and -189.7 ps of hold,
+against +5.5 and +4.5 ps without a fence.
+
+No trial with a fence or a wider channel came near the floorplan of
+release 1.0, and the grade has neither. The flow of the grade keeps the
+fence code for trials, with no fence set. The run record "Floorplan trials
+of the 1.6 GHz grade" gives the trials.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder balances each gated branch against the rest of the tree,
+not against the ungated leaves of its own row. The grade keeps the skew
+bound of 30 ps, which stays within 5% of the period (31 ps), the spread
+that sign-off allows the registers of a port path around the mean arrival.
+On the netlist synthesized at 590 ps, bounds of 15 and 10 ps lowered the
+setup slack at the end of the clock-tree stage from +5.5 to +0.9 ps and
+left 7 slew violations.
+
+The difference between the window-gated and the ungated leaves of each
+array row is measured on the sign-off timing of the grade with
+``scripts/array_paths.tcl``, one corner per session. In release 1.0 it ran
+from -7.2 to +19.8 ps at SS. The figures of the grade are given in the run
+record "Layout of the 1.6 GHz grade".
+
+Hold repair
+~~~~~~~~~~~
+
+The clock-tree and routing stages repair hold only where their estimated
+parasitics show a miss, with a margin of 0 where release 1.0 used 10 ps.
+This follows the layout flow notes (Layout flow, A faster speed grade).
+The ECO stage then repairs hold on the extracted routes with a margin of
+10 ps. A buffer that only an estimate needed does not stay on a long path
+this way. In release 1.0 the routing stage put ``hold20265`` on the D pin
+of ``ad_q[3][7]`` in row 6, where it took 28.8 ps of the worst setup path
+of the block, while on sign-off's extraction the short path would have held
+by about 24 ps without it.
