@@ -56,14 +56,16 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# The whole sign-off of both releases. Release 1.0: every stage from the
-# RTL to the GDS, its views, the command's run and the own checks. Release
-# 1.1: the functional ECO on 1.0's final database, its views, its own
-# configuration's run and the same checks on its layout.
+# The whole sign-off of the three releases, one after the other. Release
+# 1.0: every stage from the RTL to the GDS, its views, the command's run and
+# the own checks. Release 1.1: the functional ECO on 1.0's final database,
+# its views, its own configuration's run and the same checks on its layout.
+# Release 1.2, the 1.6 GHz grade: its own layout of the patched RTL, its
+# views, its configuration's run and the checks on its layout.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)-searched.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff: signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0:
 	$(MAKE) eco views
@@ -74,6 +76,11 @@ signoff-1.1: signoff-1.0
 	$(MAKE) eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-searched
 	$(MAKE) eco-checks
+
+signoff-1.2: signoff-1.1
+	$(MAKE) grade-views $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff/$(TOP)_$(GRADE)
+	$(MAKE) grade-checks
 
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early

@@ -140,7 +140,12 @@ Known limits
   read. The new paths from the counter into ``apb_prdata`` therefore have
   no bound inside the stage, whose repair reports them at about -800 ps.
   The finish and the repair round read the constraints again and time them
-  against the 667 ps bound.
+  against the 667 ps bound. Its repair sized 53 of the new cells against
+  that wrong picture. Release 1.1 stays as released. The next functional
+  ECO must read the constraints after the netlist edits, once the cone
+  stands, so that its repair sees every bound. The layout of the 1.6 GHz
+  grade has no functional ECO: its ECO stage repairs an unchanged netlist
+  and reads the constraints once, with every path in place.
 
 Results
 -------
