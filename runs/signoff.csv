@@ -31,3 +31,19 @@ seaward_me-searched,setup_slack_ns,0.01709
 seaward_me-searched,synth_cells,67417
 seaward_me-searched,timed_endpoints,90039
 seaward_me-searched,wire_length_um,874733
+seaward_me_1600,bench_array_rows,16
+seaward_me_1600,bench_cycles_per_ref,256
+seaward_me_1600,cell_area_um2,14443.4
+seaward_me_1600,core_area_um2,37759.2
+seaward_me_1600,cycles_per_ref_at_16_rows,256
+seaward_me_1600,die_area_um2,39481.8
+seaward_me_1600,excepted_endpoints,2484
+seaward_me_1600,exceptions,11
+seaward_me_1600,hold_slack_ns,0.008898
+seaward_me_1600,max_delays_ns,0.625
+seaward_me_1600,period_ns,0.625
+seaward_me_1600,power_mw,152.423
+seaward_me_1600,setup_slack_ns,0.006855
+seaward_me_1600,synth_cells,68114
+seaward_me_1600,timed_endpoints,90039
+seaward_me_1600,wire_length_um,889288
