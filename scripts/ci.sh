@@ -43,6 +43,18 @@ step eco-function make eco-function
 step eco-layout make eco-layout
 step eco-routed python3 scripts/check_routed.py build/eco/layout/finish.rpt signoff/pending
 
+# The 1.6 GHz grade: its synthesis of the patched RTL, placement, early
+# sign-off and floorplan check, the flow through the ECO stage with the
+# routed report held to the same bars, and the routed netlist proved equal
+# to the patched RTL.
+step grade-synthesis make grade-synth
+step grade-placement make grade-place
+step grade-early make grade-early
+step grade-floorplan make grade-check-floorplan
+step grade-layout make grade-eco
+step grade-routed python3 scripts/check_routed.py build/1600/layout/finish.rpt signoff/pending
+step grade-routed-equivalence make grade-equivalence-routed
+
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
