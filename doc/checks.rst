@@ -111,7 +111,9 @@ Vt mix
 their names (``_L``, ``_R``, ``_SL``). The netlist written at finish holds
 no filler, decap or tap cell. The macros are counted apart, and a cell of no
 known flavour, or a netlist with more than one module, fails the check.
-SLVT cells may be at most 28% of all cells.
+SLVT cells may be at most 28% of all cells. The 1.6 GHz grade keeps 8
+points of that for later ECOs, so ``make grade-checks`` fails it above 20%
+(``CHECK_VT_LIMIT``).
 
 Utilization
 -----------

@@ -10,7 +10,7 @@ layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 check_script = $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 constraint_files = $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan place cts route finish eco check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts route finish eco check-floorplan check-floorplan-selftest check-floorplan-fence-selftest
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
@@ -126,3 +126,11 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.odb
 	  echo "check-floorplan passed a DEF with a pin on the north edge"; exit 1; fi
 	@grep -E '^FAIL pin_edges' $(LAYOUT_DIR)/check_selftest.log
 	@echo "check-floorplan rejects a pin on the north edge"
+
+# The placed 1.0 layout against the channel alone, where the planned fence
+# would hold the array, must fail array_region.
+check-floorplan-fence-selftest: $(LAYOUT_DIR)/place.odb
+	@if $(layout_env) ARRAY_REGION=channel $(check_script) > $(LAYOUT_DIR)/check_fence_selftest.log 2>&1; then \
+	  echo "check-floorplan passed the array against the channel alone"; exit 1; fi
+	@grep -E '^FAIL array_region' $(LAYOUT_DIR)/check_fence_selftest.log
+	@echo "check-floorplan rejects an array outside its fence"

@@ -31,6 +31,7 @@ step placement make place
 step early make signoff-early
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
+step floorplan-fence-selftest make check-floorplan-fence-selftest
 step routing make finish
 step routed python3 scripts/check_routed.py build/layout/finish.rpt signoff/pending
 step routed-selftest bash scripts/check_routed_selftest.sh
