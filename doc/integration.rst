@@ -301,3 +301,45 @@ chip except where this section says otherwise.
   port-register clock check gives the same spread as in 1.0. These figures
   come from the view sessions of the ECO layout (``make eco-views``).
 - Port budgets, pins, supply and abutment are those of 1.0.
+
+Release 1.2: the 1.6 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function, laid out anew for ``core_clk`` at
+625 ps for the chip's faster bin. It drops into the place of release 1.1:
+the die, the pins, their order and shapes, the supply pins and the macros
+are the same, and sign-off holds the ports, pins, pin order and outline to
+the 1.0 final layout. The register map, the interfaces, their port budgets
+and the resets are those of release 1.1. The figures below come from the
+grade's recorded sign-off (commit 22dd892) and from timing sessions on its
+final layout and parasitics.
+
+- Views. The LEF is ``views/seaward_me_1.1.lef``: the grade's abstract is
+  byte for byte the same. The timing models are its own,
+  ``views/seaward_me_1600_slow.lib`` and ``views/seaward_me_1600_fast.lib``,
+  each written in a session with that corner alone. A chip that places the
+  grade must time it with these models at 625 ps, not with 1.1's.
+- Clocks. The insertion delay of ``core_clk`` runs from 289.9 to 338.9 ps
+  at SS and from 172.4 to 208.1 ps at FF, and that of ``apb_clk`` from
+  114.8 to 119.0 ps at SS and 66.2 to 69.8 ps at FF. The same sessions on
+  the 1.1 layout give 270.4 to 362.1 ps and 160.8 to 212.4 ps for
+  ``core_clk``. These figures include the clock pin's driving cell. The
+  registers of the port paths lie within 14.6 ps of each other at SS
+  (own check, limit 31.25 ps).
+- Power. On the workload at TT the grade takes 152.4 mW at 625 ps, against
+  143.4 mW for release 1.1 at 667 ps, 6.3% more for 6.7% more cycles per
+  second. Of it, 26 mW are the macros' stated power. Leakage at TT is
+  1.458 mW against 1.432 mW, of which the SLVT cells take 0.062 mW against
+  0.036 mW, and 1.289 mW in both is the macros'. Leakage at SS is several
+  times that at TT. Every figure that rests on the macros is an estimate.
+- Threshold voltages. 8.7% of the routed standard cells are SLVT (7,733 of
+  88,897), against 4.6% in 1.0. Flip-flops and clock buffers stay LVT.
+- Scan. The grade has its own chains, stitched by location in its own
+  placement: 15 on ``core_clk`` of 1,387 or 1,388 flip-flops and one of 652
+  on ``apb_clk``. Chains 0, 3, 6, 9 and 12 invert. The ports and their
+  order are those of 1.1, but the chains' contents differ, so pattern
+  generation must use the grade's netlist.
+- Timing margin. Setup closes with +6.9 ps at SS in func, on the window
+  registers of array rows 5 to 10, and hold with +8.9 ps at FF on a scan
+  shift path. The chip's own derates and clock at the block's pin must keep
+  within these.

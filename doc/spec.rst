@@ -845,7 +845,9 @@ A stage between two LVT scan flip-flops (SDFHx1, 84 ps clock-to-output,
 - 468 ps once the late derate applies to the clock-to-output and the logic,
   from ``1.05 (84 + t) + 25 <= 605``;
 - about 450 ps once the clock branches take their derates, for which we
-  keep 18 ps as in release 1.0. The launch branch of the worst path in the
+  keep 18 ps as in release 1.0. The budgets assume ideal clocks
+  otherwise: skew between the launch and capture leaves comes out of the
+  slack that sign-off reports, and the flow's repairs work against it. The launch branch of the worst path in the
   1.0 layout was about 178 ps below its common point, close to the 180 ps
   that the allowance assumes.
 
@@ -862,11 +864,11 @@ window register to absolute difference 505 ps      463 ps    INVx3, OR2x2, seven
 running best                           490 ps      450 ps    compare of two 16-bit costs and load of
                                                              24 bits (+61.2 ps in 1.0, about +19 ps at
                                                              625 ps with the same cells)
-port path, ``wdat`` and ``wreq``       397 ps      355 ps    wire and one flip-flop
-port path, ``blk``                     367 ps      325 ps    wire and one flip-flop
-port path, ``res``                     302 ps      260 ps    wire and one flip-flop
-port path, APB                         3,000 ps    3,000 ps  wire and one flip-flop
-macro read                             346 ps      306 ps    8:1 select and the wire to the read register
+port path, ``wdat`` and ``wreq``       377 ps      335 ps    wire and one flip-flop
+port path, ``blk``                     347 ps      305 ps    wire and one flip-flop
+port path, ``res``                     282 ps      240 ps    wire and one flip-flop
+port path, APB                         2,850 ps    2,850 ps  wire and one flip-flop
+macro read (estimate)                  346 ps      306 ps    8:1 select and the wire to the read register
 ====================================== =========== ========= ===========================================
 
 The worst path of the array in release 1.0 ran from ``win_q[24]`` to
@@ -888,15 +890,21 @@ With the same cells it keeps about +19 ps at 625 ps. It must close at SS
 with slack of 0 or more in its own path group, and it still has no
 multicycle or false path.
 
-A port path has the period less the port budget inside the block, counted
-from the mean clock arrival. Every wide interface is registered next to its
+A port path has the period less the port budget and the setup uncertainty
+inside the block, counted from the mean clock arrival. Every wide interface is registered next to its
 pin, so that time is spent on wire and one flip-flop, with the one gate on
 ``res_ready`` and ``wreq_ready`` and the AND gate on the handshake outputs.
 An output flip-flop takes about 88 ps of it with the late derate, which
-leaves ``res`` about 170 ps for wire.
+leaves ``res`` about 150 ps for wire and its gate. Sign-off keeps every
+register of a port path within 5% of the period (31.25 ps) or 30 ps of
+the mean arrival at each corner. The wide-interface registers are ungated
+and stand next to their pins, and the tree's bound of 30 ps is only a
+target on estimated wires, so the spread is measured on the routed layout
+by sign-off and by the own check of the port-register clocks.
 
 The window read spends 218 ps in the macro, 240 ps with the 10% derate
-that the macro's typical-only view takes. With 20 ps of uncertainty and
+that the macro's typical-only view takes in place of the 5% of the cells.
+Every figure of the macro read rests on that view and is an estimate. With 20 ps of uncertainty and
 25 ps of setup at the read register, 340 ps remain. The 8:1 select and its
 wire have 324 ps of that once they take the late derate, and about 306 ps
 with the clock allowance.
@@ -938,10 +946,13 @@ of the LVT flip-flop. An SLVT SDFHx1 would launch about 15 ps earlier (about
 from it would lose that, the scan shift paths among them.
 
 The limit is 28% of the cells. We hold the share at or under 20% at
-sign-off, so that 8 points stay for later ECOs. In release 1.0 the repairs
+sign-off, so that 8 points stay for later ECOs. The own Vt check counts the
+SLVT standard cells of the routed netlist against all its standard cells,
+taps included and fillers left out, and fails the grade above 20%. In release 1.0 the repairs
 raised it from 2.6% after synthesis to 4.6% of 85,479 cells in the routed
-layout, and the netlist of the grade starts at 6.8%. The routed share is
-given in the run record "Layout of the 1.6 GHz grade".
+layout, and the netlist of the grade starts at 6.8%. The routed grade
+has 8.7% (7,733 of 88,897 cells, run record "Layout of the 1.6 GHz
+grade").
 
 Floorplan
 ~~~~~~~~~
@@ -1025,8 +1036,12 @@ left 7 slew violations.
 The difference between the window-gated and the ungated leaves of each
 array row is measured on the sign-off timing of the grade with
 ``scripts/array_paths.tcl``, one corner per session. In release 1.0 it ran
-from -7.2 to +19.8 ps at SS. The figures of the grade are given in the run
-record "Layout of the 1.6 GHz grade".
+from -7.2 to +19.8 ps at SS, and in the grade it runs from -1.8 to
++18.9 ps, the rows west of the column being the late ones (run record
+"Layout of the 1.6 GHz grade"). The clock-tree stage saw none of it on the
+placement estimate, and one buffer on the ungated leaves of a row adds 35
+to 45 ps, three times the difference, so the grade keeps the tree as it is
+built and lists the balance as open.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1035,7 +1050,10 @@ The clock-tree and routing stages repair hold only where their estimated
 parasitics show a miss, with a margin of 0 where release 1.0 used 10 ps.
 This follows the layout flow notes (Layout flow, A faster speed grade).
 The ECO stage then repairs hold on the extracted routes with a margin of
-10 ps. A buffer that only an estimate needed does not stay on a long path
+10 ps. Every stage repairs at the fast corner with the slow one loaded, on
+constraints that leave ``scan_en`` and ``test_mode`` free, so the shift
+and capture paths and the port inputs are repaired together, and hold
+repair sizes or buffers a path only where its setup keeps its slack. A buffer that only an estimate needed does not stay on a long path
 this way. In release 1.0 the routing stage put ``hold20265`` on the D pin
 of ``ad_q[3][7]`` in row 6, where it took 28.8 ps of the worst setup path
 of the block, while on sign-off's extraction the short path would have held
