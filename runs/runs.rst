@@ -109,6 +109,51 @@ figure.
      - 0
      - 0
      - 27,259
+   * - :doc:`09_grade_floorplan_trials` (1.6 GHz grade, best trial with a fence)
+     - 4255870
+     - placement
+     - -30.8
+     - -0.42
+     - not run
+     - not run
+     - not run
+     - --
+   * - :doc:`09_grade_floorplan_trials` (1.6 GHz grade, release 1.0 floorplan)
+     - 4255870
+     - placement
+     - +8.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,239
+   * - :doc:`10_grade_layout` (run 1, pins by the pin placer)
+     - e9c7114
+     - sign-off slack and electrical
+     - +4.5 (SS, sign-off)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 27,369
+   * - :doc:`10_grade_layout` (run 2, pins of 1.1, no wire bound)
+     - 4cdf6c5 less the wire bound
+     - ECO
+     - -9.0 (SS, extracted)
+     - -0.01
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 27,457
+   * - :doc:`10_grade_layout` (run 3, release 1.2)
+     - 4cdf6c5
+     - sign-off, SIGNOFF PASS
+     - +6.9 (SS, sign-off)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 27,485
 
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the
