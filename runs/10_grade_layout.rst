@@ -52,6 +52,10 @@ Runs
      - the same on the extracted routes
      - setup +2.7 ps, hold +6.9 ps, rows overshot to -23 to -35 ps
      - not kept
+   * - rows whole after placement
+     - window registers and window gate of each row with most of its flip-flops west of the column moved to the middle of their loads before legalizing (rows 5 to 10, 1,542 cells)
+     - +15.5 ps after the tree; routing stopped on 5 tracks of overflow after its repair
+     - not kept
    * - timing repair in placement
      - ``repair_timing`` after the length repair
      - placed +35.9 ps, ECO -44.5 ps
@@ -154,8 +158,9 @@ paths from window registers into ungated array registers see 28.4 to
 the tree stage saw no row over 10 ps, so the differences arise in routing,
 and a buffer on a row's ungated leaves adds 35 to 45 ps, three times the
 difference. Balancing them needs a finer step than one buffer: a smaller
-cell at each leaf, or moving the window registers of those rows to the
-west strip with their adders.
+cell at each leaf, or the window registers of those rows in the west strip
+with their adders. Moving them there after placement gained 2.5 ps at the
+tree stage and overflowed the routes.
 
 Sign-off
 --------
