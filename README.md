@@ -18,74 +18,62 @@ draws it from the final layout (`flow/unit_picture.tcl`).
 
 ## Targets and results
 
-The RTL was frozen at commit dc2ca39 and changed after it for four reasons
-from reports (see the specification, Outline). Layout and sign-off figures
-come from the run recorded as "Views and the recorded sign-off" in `runs/`,
-made from commit 22b4e2b (RTL of eda53b4). The records give the reports
-behind them, and `runs/signoff.csv` holds the recorded figures. The table
-gives release 1.0. The whole sign-off of 1.0 on the layout rebuilt at
-commit b8de465 gave the same figures (`runs/08_functional_eco.rst`). The
-last three rows are the targets of the 1.1 ECO, from the whole sign-off of
-its configuration at commit 8fde498, and the Releases section gives its
-other figures.
+Each column comes from one whole sign-off and the project's own checks on
+that layout. Release 1.0: the recorded run of commit 22b4e2b, whose figures
+the run on e71a325 repeated exactly on a layout rebuilt from an empty build
+folder (`runs/06_views_and_record.rst`, `runs/08_functional_eco.rst`).
+Release 1.1: the recorded run of the ECO configuration on 8fde498, whose
+figures the release run on e71a325 repeated (`runs/08_functional_eco.rst`).
+Release 1.2, the 1.6 GHz grade: the recorded run of
+`signoff/seaward_me_1600.toml` on 22dd892 and the release run on 85a41b5
+(`runs/10_grade_layout.rst`). `runs/signoff.csv` holds the recorded figures
+of all three.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps, slack >= 0 | sign-off +17.7 ps in func at SS (+143.3 at TT, +175.6 at FF), shift +506.5 ps; flow +12.5 ps | met |
-| hold at FF | slack >= 0 | sign-off +8.2 ps at FF in both modes (+13.1 at TT, +17.0 at SS) | met |
-| `running_best` group at SS | slack >= 0, no exception | +61.2 ps on the routed layout, no exception touches it (own check) | met |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 at R = 16 and 512.0 at R = 8 on a periodic frame of random blocks (bench workload), and on every block of a repeated block that searches every reference (schedule run) | met, no margin |
-| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | met |
-| power | -- | 143.4 mW on the workload at 667 ps, TT, of which 75.8 mW in the macros (estimate: the SRAM views are typical only) | -- |
-| die area | at most 39,482 um2 | 39,481.8 um2 (die 167.886 x 235.170 um) | met |
-| SLVT share | <= 28% of cells | 4.6% of 85,479 cells (own check) | met |
-| utilization | 62% start | 72.2% after routing (own check) | -- |
-| scan | 16 chains, balanced within one clock | 15 chains of 1,386 or 1,387 flip-flops on core_clk, one of 652 on apb_clk; every chain shifted through on the routed netlist (own check) | met |
-| pins | 487 west in bit order, rest south | floorplan checks and the LEF check pass | met |
-| layers | signals up to M7, power M8/M9 | signals M2-M7, power M8/M9 | met |
-| size | about 80,000 placed instances | 67,562 synthesized, 85,479 placed | -- |
-| routing, DRC, LVS | no violation | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | met |
-| crossings | every crossing with its scheme | reset, synchronizer and qualified schemes pass in func | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 (one more proved equivalent), 16 of 20 in control logic; 17 of 20 with the directed frame for mutant 100 (sign-off of e71a325) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record written from that run; the release run passed 30 with the record compared | met |
-| 1.1 ECO: cells added | at most 600 | 556 | met |
-| 1.1 ECO: cells moved | 0 | 0 | met |
-| 1.1 ECO: nets rerouted | at most 3,000 | 2,654 | met |
+| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) |
+| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps |
+| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 |
+| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% |
+| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps |
+| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same |
+| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off |
+| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 |
+| utilization | 62% start | 72.2% | -- | 72.8% |
+| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 |
+| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) |
+| routing, DRC, LVS | no violation | pass | pass | pass |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
+| ECO goals | added <= 600, moved 0, rerouted <= 3,000 | -- | 556, 0, 2,654 | -- |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) |
 
-## What is closed and what is open
-
-Both releases are signed off. On a new machine, with the layout rebuilt from
-an empty build folder at commit b8de465, the whole sign-off of 1.0 on
-commit e71a325 ended in SIGNOFF PASS (30 passed, the record compared 18 of
-18 with equal figures), and the release run of the ECO configuration on the
-same commit in SIGNOFF PASS (31 passed, its record compared 18 of 18). The project's own checks (scan shift through every chain, the
-four-state reset simulation, Vt mix, utilization, port-register clocks and
-`running_best`) passed on both layouts. `signoff/pending` is empty.
-
-Closed: the specification, interface, review table and integration notes
-(`doc/`), the reference model and its cases, the self-checking testbench
-(12 runs, all passing on the RTL at R = 16 and R = 8, and 13 in the 1.1
-copy), the full-size RTL, the constraints for both modes, synthesis,
-equivalence of the synthesized and the routed netlists with the RTL,
-floorplan, power grid, scan insertion and stitching, placement, clock
-trees, routing, fill, the GDS, the ECO stage, the hand-off views of both
-releases (committed in `views/` and proved equal to a fresh build), the
-layout picture and the functional ECO of 1.1.
+Closed: the three releases are signed off (SIGNOFF PASS, with the record
+compared) and the project's own checks (scan shift through every chain,
+the four-state reset, Vt mix, utilization, port-register clocks and
+`running_best`) pass on all three layouts. `signoff/pending` is empty. CI
+(`make ci`) passed 22 of 22 steps on a clean clone of 85a41b5 with an empty
+home folder, in 27.5 minutes beside a sign-off run, and rebuilt both
+layouts with the same final DEF as the signed-off ones.
 
 Open:
 
 - Mutants 94, 96 and 101 of the control draw survive and change nothing at
   the ports, and 1, 4, 5 and 25 of the main draw survive (25 is numbered
-  26 in the draw of the 1.1 copy), each with its
-  reason in the verification notes. Mutant 100, which broke the rule that
-  results equal the model's, is now caught by a directed frame of the
-  schedule run (control draw 17 of 20 in a mutation check of the base
-  bench, bar 14).
+  26 in the draw of the patched copy), each with its reason in the
+  verification notes.
 - The saturation of SEARCHED is seen only in the `searched` run of
   `tb/run_bench.sh`, which forces the counter from a wrapper, not in
   sign-off's bench.
-- The routed ECO netlist's own equivalence proof did not finish in its
-  2,505 s budget; sign-off's equiv and rtl checks passed on it.
+- The routed 1.1 netlist's own equivalence proof did not finish in its
+  2,505 s budget; sign-off's equiv and rtl checks passed on it. The grade's
+  routed netlist is proved equal to the patched RTL in 21 s, in CI.
+- The grade closes with +6.9 ps at SS. Its worst paths are the window
+  registers of rows 5 to 10, which stand in the channel while the rest of
+  those rows stands west of the west column. The fence and the wider
+  channel that were planned against this lost more than they gained at
+  placement (`runs/09_grade_floorplan_trials.rst`).
 - The SRAM macros have typical-only timing and no layout in the kit, so
   every macro path, the power and the IR drop are estimates, and DRC and
   LVS did not look inside the macros. DRC ran on 82 of the die's 408
@@ -95,21 +83,25 @@ Open:
 
 | release | commit | sign-off | contents |
 |---|---|---|---|
-| 1.0 | ee87184 (tag v1.0) | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
-| 1.1 | e71a325 (tag v1.1) | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared (an earlier release run on 88288f8, before the bench change for mutant 100, passed too) | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
+| 1.0 | ee87184 | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
+| 1.1 | e71a325 | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
+| 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
 bench, model, cases and documents is `eco/searched.patch`, which make
 applies to a copy. The ECO adds 22 registers, 506 gates, one clock buffer
 and 27 repair buffers, removes 466 gates, moves no cell of 1.0 and reroutes
-2,654 nets by sign-off's count (goals 600, 0 and 3,000). Chain 6 grows to
-1,407 flip-flops. The 1.1 LEF equals the 1.0 LEF. Its whole sign-off with
-`--record` (commit 8fde498, figures compared equal by the release run on
-e71a325) passed 30 checks: setup +17.1 ps at SS in func
-(+135.8 at TT, +170.2 at FF), shift +237.5 ps, hold +8.2 ps at FF, IR 2.43%,
-power 143.4 mW; the own checks passed on its layout. The run record is
-`runs/08_functional_eco.rst`.
+2,654 nets by sign-off's count. Chain 6 grows to 1,407 flip-flops.
+
+Release 1.2 is the patched RTL of 1.1, synthesized for 590 ps and laid out
+for 625 ps by the flow in `flow/1600` with the constraints in
+`constraints/1600`, in 1.0's floorplan with the south pins taken from the
+1.1 abstract. Sign-off's frozen check holds its ports, pins, pin order and
+outline to the 1.0 final DEF, and its LEF equals the 1.1 LEF. The
+specification's section "The 1.6 GHz grade" gives the plan, and the
+integration notes give what the grade changes for the chip. Its unit
+picture is `runs/units_1600.png`.
 
 ## Running
 
@@ -124,19 +116,26 @@ the placed design to the floorplan and scan targets, builds the clock trees,
 routes and finishes the layout, holds the routed report to its bars and
 proves the routed netlist equal to the RTL. For release 1.1 it then runs
 sign-off's design and bench checks on the patched copy, and the ECO stage
-on the 1.0 layout, whose routed report it holds to the same bars. It prints
-one line per step and ends on a count.
+on the 1.0 layout, whose routed report it holds to the same bars. For the
+1.6 GHz grade it synthesizes the patched RTL, places it, runs the early
+sign-off and the floorplan check, runs the flow through the ECO stage,
+holds the routed report to the same bars and proves the routed netlist
+equal to the patched RTL. It prints one line per step and ends on a count.
 
-`make signoff` builds and signs off both releases: for 1.0 everything from
-the RTL to the GDS, the views, the whole sign-off and the project's own
+`make signoff` builds and signs off the three releases: for 1.0 everything
+from the RTL to the GDS, the views, the whole sign-off and the project's own
 checks, then for 1.1 the patched copy, its synthesis, the ECO on the 1.0
 final database, its views, the whole sign-off of
-`signoff/seaward_me-searched.toml` and the own checks on the ECO layout.
+`signoff/seaward_me-searched.toml` and the own checks on the ECO layout,
+then for 1.2 the grade's synthesis and layout, its views, the whole
+sign-off of `signoff/seaward_me_1600.toml` and the own checks on its
+layout.
 Other targets: `make synth`, `make place`, `make finish`, `make eco`,
 `make views` (and `make update-views` to renew the committed ones),
 `make check-views`, `make checks`, `make picture`, `make edges`,
-`make bench`, `make equivalence`, and for 1.1 the `eco-*` targets listed in
-`eco/README.rst`. A stage reruns when the content of its inputs changes.
+`make bench`, `make equivalence`, for 1.1 the `eco-*` targets listed in
+`eco/README.rst`, and for the grade the `grade-*` targets of
+`flow/1600/grade.mk`. A stage reruns when the content of its inputs changes.
 
 ## Tools
 
@@ -154,8 +153,8 @@ provides the cells and macro views.
 | `rtl/` | SystemVerilog, one module per file, top `seaward_me` |
 | `tb/` | the testbench, scan and reset benches, macro and clock-gate models |
 | `model/`, `tests/cases/` | reference model and the generated bench cases |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order |
+| `constraints/` | SDC by mode (`func`, `shift`), and the grade's in `constraints/1600` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600` |
 | `views/` | the committed LEF abstract and the SS and FF timing models |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
