@@ -173,6 +173,11 @@ Sign-off
    PASS  ir: VDD 2.5763 %, VSS 2.1641 % (at most 3)
    SIGNOFF PASS seaward_me_1600: 30 passed; not applicable: antenna, levels, faults, record
 
+``signoff run signoff/seaward_me_1600.toml --release`` on 85a41b5, on the
+same layout, ended in SIGNOFF PASS with 31 passed and the record compared
+18 of 18. A clean clone of 85a41b5 rebuilt the grade's final DEF byte for
+byte in CI (SHA-256 25d1acb3...), beside release 1.0's (0584ae26...).
+
 The own checks (``make grade-checks``) passed 6 of 6 on the same layout:
 every chain shifted through (15 of 1,387 or 1,388 flip-flops, one of 652),
 the four-state reset, SLVT 8.7% (limit 20%), utilization 72.8%, the port
