@@ -74,6 +74,12 @@ Open:
   those rows stands west of the west column. The fence and the wider
   channel that were planned against this lost more than they gained at
   placement (`runs/09_grade_floorplan_trials.rst`).
+- The grade's placement reads -89.7 ps at SS with ideal clocks, outside
+  the 3% (19 ps) that the plan judged placement by. The bound on wire
+  length leaves small repeaters on long selects there, which the tree
+  stage's timing repair resizes (+13.0 ps after it). A timing repair in
+  placement itself read +35.9 ps but ended at -44.5 ps after the ECO, so
+  it was not kept (`runs/10_grade_layout.rst`).
 - The SRAM macros have typical-only timing and no layout in the kit, so
   every macro path, the power and the IR drop are estimates, and DRC and
   LVS did not look inside the macros. DRC ran on 82 of the die's 408
