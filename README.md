@@ -73,7 +73,10 @@ Open:
   registers of rows 5 to 10, which stand in the channel while the rest of
   those rows stands west of the west column. The fence and the wider
   channel that were planned against this lost more than they gained at
-  placement (`runs/09_grade_floorplan_trials.rst`).
+  placement (`runs/09_grade_floorplan_trials.rst`). The window leaves of
+  those rows also arrive 8 to 19 ps after the rows' ungated leaves at SS;
+  a buffer on the ungated leaves overshot by two to three times, so that
+  balance stays open (`runs/10_grade_layout.rst`).
 - The grade's placement reads -89.7 ps at SS with ideal clocks, outside
   the 3% (19 ps) that the plan judged placement by. The bound on wire
   length leaves small repeaters on long selects there, which the tree
