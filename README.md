@@ -57,7 +57,8 @@ the four-state reset, Vt mix, utilization, port-register clocks and
 home folder, in 27.5 minutes beside a sign-off run, and rebuilt both
 layouts with the same final DEF as the signed-off ones; on a clean clone of
 306ba82, with the fence self-test added, it passed 23 of 23 in 29 minutes.
-The whole sign-off of release 1.0 on 306ba82 passed again (30 passed, the
+The whole sign-off of release 1.0 on 9242df8, whose 1.0 inputs are those
+of 306ba82, passed again (30 passed, the
 record compared 18 of 18 with equal figures).
 
 Open:
