@@ -58,8 +58,9 @@ home folder, in 27.5 minutes beside a sign-off run, and rebuilt both
 layouts with the same final DEF as the signed-off ones; on a clean clone of
 306ba82, with the fence self-test added, it passed 23 of 23 in 29 minutes.
 The whole sign-off of release 1.0 on 9242df8, whose 1.0 inputs are those
-of 306ba82, passed again (30 passed, the
-record compared 18 of 18 with equal figures).
+of 306ba82, passed again (30 passed, the record compared 18 of 18 with
+equal figures), and so did that of release 1.1 on ab87203 (31 passed,
+record 18 of 18).
 
 Open:
 
