@@ -8,10 +8,12 @@ array set option {
     netlist {}
     threads 4
     effort  high
+    gating  0
+    gating_min_bits 4
 }
 set include_dirs {}
 foreach word $argv {
-    if {![regexp {^([a-z]+)=(.*)$} $word -> key value]} {
+    if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
         error "synth.tcl: expected key=value, got '$word'"
     }
     if {$key eq "include"} {
@@ -104,6 +106,15 @@ set_timing_derate -late 1.10 -cell_delay -net_delay
 set placed [get_cells -quiet -filter {ref_name =~ *_ASAP7_75t_*}]
 if {[llength $placed]} {
     set_dont_touch $placed
+}
+
+# CLOCK GATING
+# gating=1 turns register enables into clock gates on the kit's ICG, for
+# sets of at least gating_min_bits registers that share an enable. The
+# gate's test enable is tied low here; layout joins it to scan_en.
+if {$option(gating)} {
+    unset_dont_use ICGx1_ASAP7_75t_L
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $option(gating_min_bits)
 }
 
 # SYNTHESIS

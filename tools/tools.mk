@@ -21,7 +21,9 @@ SYNTH_SDC := constraints/core.sdc
 SYNTH_EFFORT ?= high
 SYNTH_THREADS ?= $(THREADS)
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk
-SYNTH_WORDS = $(TOP) $(SYNTH_EFFORT) $(RTL_INCLUDES) $(PLATFORM_DIR) $(shell $(GATESYN) --version)
+# SYNTH_OPTIONS passes more key=value words to the script (clock gating).
+SYNTH_OPTIONS ?=
+SYNTH_WORDS = $(TOP) $(SYNTH_EFFORT) $(RTL_INCLUDES) $(PLATFORM_DIR) $(shell $(GATESYN) --version)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS))
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_WORDS))
@@ -37,7 +39,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@start=$$(date +%s); \
 	$(GATESYN) tools/synth.tcl top=$(TOP) rtl=$(SYNTH_DIR)/rtl.f sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) \
 	    netlist=$(SYNTH_DIR)/fresh.v threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) \
-	    $(addprefix include=,$(RTL_INCLUDES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    $(addprefix include=,$(RTL_INCLUDES)) $(SYNTH_OPTIONS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "seconds $$(( $$(date +%s) - start ))" >> $(SYNTH_DIR)/summary.txt
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
