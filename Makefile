@@ -56,16 +56,17 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# The whole sign-off of the three releases, one after the other. Release
+# The whole sign-off of the four releases, one after the other. Release
 # 1.0: every stage from the RTL to the GDS, its views, the command's run and
 # the own checks. Release 1.1: the functional ECO on 1.0's final database,
 # its views, its own configuration's run and the same checks on its layout.
 # Release 1.2, the 1.6 GHz grade: its own layout of the patched RTL, its
-# views, its configuration's run and the checks on its layout.
+# views, its configuration's run and the checks on its layout. Release 1.3,
+# the low-power release: the same, from its clock-gated synthesis.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)-searched.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
-signoff: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 signoff-1.0:
 	$(MAKE) eco views
@@ -81,6 +82,11 @@ signoff-1.2: signoff-1.1
 	$(MAKE) grade-views $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff/$(TOP)_$(GRADE)
 	$(MAKE) grade-checks
+
+signoff-1.3: signoff-1.2
+	$(MAKE) lp-views $(LP_DESIGN)
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff/$(TOP)_$(LP)
+	$(MAKE) lp-checks
 
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
@@ -98,3 +104,4 @@ include flow/views.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/1600/grade.mk
+include flow/lp/lp.mk

@@ -6,7 +6,7 @@ set aspect_tolerance 0.02
 set utilization_range {0.60 0.75}
 set region_density_max 0.80
 set keepout_min 4.5
-set channel_range {52.0 58.0}
+set channel_range [setting CHANNEL_RANGE {52.0 58.0}]
 set window_count 8
 set track_grid 0.048                 ;# M4 pitch, the macro pins' layer
 set row_min 14.0

@@ -1,0 +1,45 @@
+# THE LOW-POWER RELEASE
+# Release 1.0's settings, then what the low-power release changes. Its
+# stages read this file, and the stages of releases 1.0 to 1.2 do not see it.
+source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
+set lp_dir [file dirname [file normalize [info script]]]
+set layout_dir [setting LAYOUT_DIR build/lp/layout]
+set netlist [setting NETLIST build/lp/synth/seaward_me.v]
+set sdc_file [setting SDC constraints/core.sdc]
+set constraints_dir [file normalize [file join $flow_dir .. constraints]]
+
+# FLOORPLAN
+# The same die, pins and south pin shapes as release 1.1 (from its committed
+# abstract), and new macro places: the west column moves west, so that the
+# channel between the columns holds the whole array beside the window
+# macros' read pins. The block buffers stay against the west face of the
+# west column, centred on the blk pins, and the rows west of them keep the
+# registers and buffers of the west pins.
+set drop_in_lef [file normalize [file join $flow_dir .. views seaward_me_1.1.lef]]
+set west_strip_width 14.0            ;# um of rows between the core's west edge and the first macro's keep-out
+set block_place south                ;# block buffers: west (against the west column) or south (under the channel)
+set block_south_offset 0.0           ;# um east of the channel's west keep-out, for block_place south
+
+# PLACEMENT
+# As in the 1.6 GHz grade: placement and clock-tree repair buffer every wire
+# longer than this, so that no single buffer drives the window macros'
+# write data over both columns.
+set max_wire_length 60               ;# um
+
+# CLOCK TREE AND HOLD
+# Hold is repaired on extracted routes, in the ECO stage. The clock tree
+# and routing stages repair only hold misses beyond the estimate.
+set estimate_hold_margin 0           ;# ps, on the placement and global-route estimates
+set eco_hold_margin [setting ECO_HOLD_MARGIN 10]   ;# ps, on extracted routes, as release 1.0's repair margin
+# Scan order: the next clock net's early arrival at FF may exceed the last
+# one's by this much, and the chain may go this much further than the
+# nearest flop to find such a net (flow/lp/scan_reorder.tcl).
+set scan_skew_tolerance 10.0         ;# ps
+set scan_detour 10.0                 ;# um
+
+# TRIALS
+# A trial run that judges a change at placement or after the tree names a
+# file of settings that is read last, and a layout folder of its own.
+if {[info exists ::env(LP_TRIAL)] && $::env(LP_TRIAL) ne ""} {
+  source $::env(LP_TRIAL)
+}
