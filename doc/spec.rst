@@ -1058,3 +1058,205 @@ this way. In release 1.0 the routing stage put ``hold20265`` on the D pin
 of ``ad_q[3][7]`` in row 6, where it took 28.8 ps of the worst setup path
 of the block, while on sign-off's extraction the short path would have held
 by about 24 ps without it.
+
+The low-power release
+---------------------
+
+Release 1.3 is release 1.1's function at release 1.1's clock (``core_clk``
+at 667 ps), laid out anew for less standard-cell power. It is a drop-in for
+release 1.1: the same die, pins, pin order and supply pins, and the same
+ten macros in new places. Every limit of release 1.0 holds, and one more:
+the power of the standard cells on the workload at TT (``power_mw`` less
+``macro_power_mw``) must be at most 60.8 mW, 10% below release 1.1's
+67.6 mW. The macros' own power rests on their models and is left out of
+that figure.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the power report of the whole sign-off of release 1.1
+on ab87203 (instances and the workload's activity), tallied by cell class
+and by unit with ``scripts/power_split.py``. A cell without a unit name is
+counted in the unit of the registers that its outputs reach.
+
+============================== ======== =========
+class                          cells    mW
+============================== ======== =========
+flip-flops                     21,471   38.11
+clock-tree buffers             901      10.09
+other combinational            28,888   9.01
+repair buffers and inverters   6,069    4.06
+synthesis inverters            17,253   3.88
+hold buffers                   10,356   2.36
+clock gates                    46       0.06
+port buffers                   585      0.04
+standard cells                          67.61
+============================== ======== =========
+
+============================== =========
+unit                           mW
+============================== =========
+array                          46.03
+clock tree                     10.09
+scheduler                      2.43
+seeds                          1.94
+projection                     1.69
+block buffer                   1.04
+window buffer                  0.94
+cost                           0.84
+fetch                          0.61
+result                         0.32
+registers and configuration    0.22
+not assigned                   1.46
+============================== =========
+
+An ungated SDFHx1 on ``core_clk`` draws about 1.9 uW from its clock pin
+alone, whether its data moves or not. The array's registers take 29.0 mW,
+and in the workload's steady part they load on every cycle, so they are
+left as they are. Outside the array, 4,466 flip-flops on ungated clocks
+had fewer than 0.5 output toggles a cycle and drew 8.4 mW between them.
+Most of them load a few times a frame and hold for the rest.
+
+Hold buffers
+~~~~~~~~~~~~
+
+We classified the 10,356 hold buffers of release 1.1 by the pin that their
+chain ends at:
+
+================================ ========
+end of the chain                 buffers
+================================ ========
+scan input (SI) of a flip-flop   7,599
+data input (D) of a flip-flop    2,159
+logic                            542
+macro input                      56
+================================ ========
+
+Three quarters stand on shift paths. A shift path from one flip-flop's QN
+to the next one's SI holds by about 33 ps at FF when both flip-flops share
+a clock net (29 ps clock to QN, SI hold near -4 ps). Between leaves, the
+derates on the branches that the two flip-flops do not share, the 8 ps of
+hold uncertainty and the 10 ps repair margin take that up, so nearly every
+hop between two clock nets needs a buffer. The chains were stitched by
+place before the tree stood, and 11,668 hops crossed from one clock net to
+another.
+
+Levers
+~~~~~~
+
+================================== =========== ===================================
+lever                              estimate    cost
+================================== =========== ===================================
+clock gates from register enables  2 mW        580 gates (ICGx1), 4.6 uW each of
+(synthesis)                                    tree and gate power, enables timed
+                                               to the gates
+clock gates in the RTL on the      2 mW        5 gates, a ``scan_en`` port on two
+seeds, centres, projection words               units
+and window pin register
+scan order by clock net            1.3 mW      none in function, shift wires up
+                                               to 10 um longer
+array whole in the channel         1 to 2 mW   the west column moves 23 um west
+(repair buffers, wire)                         and the block buffers move south
+clock tree from the register       not         bounds on the tree builder
+clusters                           counted
+gating the macros' clocks          estimate    outside the goal, not taken
+================================== =========== ===================================
+
+- **Clock gates from enables.** Synthesis turns each enable shared by at
+  least four registers into a gate on the kit's ICG. It found 580 such
+  sets, 3,599 bits, of which 2,464 are the result slots' words, which are
+  already behind the slot gates of the RTL. It leaves 676 bits whose
+  enable is late or untimed. Layout joins each inferred gate's test
+  enable to ``scan_en`` (``flow/lp/gate_test_enable.tcl``), so that every
+  gate passes the clock in shift.
+- **Clock gates in the RTL.** Synthesis finds no enable on registers that
+  are written in the else branch of a reset or that load on every cycle
+  whether their stage is valid or not. The power patch (``eco/lp.patch``)
+  gates five such groups, 1,096 bits that drew 1.9 mW in release 1.1:
+
+  ================================ ===== ======= =======================
+  registers                        bits  mW 1.1  gate enable
+  ================================ ===== ======= =======================
+  scheduler ``seed_q``             192   0.34    ``seed_valid``
+  scheduler ``centre_x_q``,        288   0.51    ``proj_out_valid``
+  ``centre_y_q``
+  projection ``word_x2_q``,        240   0.45    ``run_q`` (stage 1
+  ``word_y2_q``                                  valid)
+  projection ``word_x3_q``,        120   0.23    ``valid2_q``
+  ``word_y3_q``
+  window ``row_data``              256   0.53    ``wdat_valid``
+  ================================ ===== ======= =======================
+
+  A gated register keeps its old value where release 1.1 loaded one that
+  nothing reads: the projection words outside a valid stage, and the
+  window pin register while ``wdat_valid`` is low. The ports see the same
+  sequence, so the locked bench, cases and model pass unchanged.
+- **Scan order.** After the tree, each chain keeps its flip-flops and its
+  first and last flip-flop and is ordered anew, one clock net after
+  another, by nearest neighbour. A chain goes on to a net whose early
+  arrival at FF is no more than 10 ps later than the last one's, if one
+  lies within 10 um of the nearest flip-flop. The hops between clock nets
+  fell from 11,668 to 2,167 in the first layout.
+- **Macro clocks.** The macro models charge the clock pin on every cycle:
+  4.03 mW for each window macro and 8.07 mW for each block-buffer macro.
+  A gate on each macro's clock with its chip enable would save most of
+  that, by the models alone. It falls outside the goal, and the macros'
+  clock pins hang on the register tree at the flip-flops' depth, so we
+  leave it out and give the figure as an estimate.
+
+Floorplan
+~~~~~~~~~
+
+In releases 1.0 to 1.2 the array's rows spill from the channel into the
+strip west of the west column, and 31.9% of its flip-flops stand there.
+The rows that straddle the column carry the worst paths and the latest
+window leaves. The array reads the window macros' outputs, which face the
+channel, and the block buffers' outputs, which faced west. So the
+floorplan gives the array the channel whole:
+
+- The west column moves west until 14 um of rows stand between it and the
+  core's west edge, which is the shortest row that gets a tap.
+- The block buffers move under the channel's west end, side by side with
+  their pins facing west and their tops at the columns' keep-out. The
+  block reaches the array from the south, where the channel opens.
+- The channel widens from 55.04 um to 78.04 um. Its free rows hold
+  about 13,500 um2, against about 10,000 um2 that the array needs at 70%
+  density.
+
+The floorplans were judged on the netlist with the synthesis gates, at
+placement with ideal clocks and after the clock-tree stage (run record
+"Low-power layout"):
+
+=================================================== ========== ========== ===========
+floorplan                                           placement  tree       array in
+                                                    WNS (ps)   WNS (ps)   channel
+=================================================== ========== ========== ===========
+release 1.0 (west strip 28.65 um, channel 55.04)    -27.7      +21.0      split
+block buffers west, strip 20 um, channel 63.69      -75.6      not run    90.0%
+block buffers west, strip 14 um, channel 69.68      -78.3      +4.3       94.5%
+block buffers south, strip 14 um, channel 78.04     -40.8      +11.2      99.7%
+=================================================== ========== ========== ===========
+
+With the block buffers west, their 128 output registers and parts of
+the rows near them stay west of the column. With them south, the whole
+array stands in the channel. That floorplan routed at +21.3 ps after the
+ECO stage, against +13.4 ps for release 1.0's floorplan on the same
+netlist, so it is kept. The floorplan check holds at least 95% of the
+array's flip-flops in the channel (``ARRAY_REGION=channel``), and it fails
+release 1.0's placement at 66.7%.
+
+Clock tree, hold repair and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.0, with a skew bound of 30 ps and the
+macros' clock pins hung on the register tree afterwards. Each gate stands
+with its registers, because the placer sees its output net, and the tree
+builder gives each gated net a tree of its own below the gate. The
+clock-tree buffers are counted in the run record against release 1.1,
+with the clock wire and ``clock_power_mw``.
+
+Hold is repaired as in the 1.6 GHz grade: with a margin of 0 on the
+estimates of the clock-tree and routing stages, and with 10 ps on the
+extracted routes in the ECO stage, at the fast corner on constraints that
+leave ``scan_en`` and ``test_mode`` free. The scan order by clock net comes
+before any hold repair.
