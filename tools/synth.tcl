@@ -110,12 +110,11 @@ if {[llength $placed]} {
 
 # CLOCK GATING
 # gating=1 turns register enables into clock gates on the kit's ICG, for
-# sets of at least gating_min_bits registers that share an enable, except
-# behind a gate that the RTL places. The gate's test enable is tied low
-# here; layout joins it to scan_en.
+# sets of at least gating_min_bits registers that share an enable. The
+# gate's test enable is tied low here; layout joins it to scan_en.
 if {$option(gating)} {
     unset_dont_use ICGx1_ASAP7_75t_L
-    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $option(gating_min_bits) -not_behind_gates
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $option(gating_min_bits)
 }
 
 # SYNTHESIS
