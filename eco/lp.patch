@@ -103,31 +103,6 @@ diff -ru a/rtl/me_scheduler.sv b/rtl/me_scheduler.sv
        if (first_valid)
          first_q[rank_ctx_q] <= 1'b1;
        if (list_valid) begin
-diff -ru a/rtl/me_window_buffer.sv b/rtl/me_window_buffer.sv
---- a/rtl/me_window_buffer.sv
-+++ b/rtl/me_window_buffer.sv
-@@ -24,13 +24,19 @@
- );
- 
-   // PIN REGISTERS
--  always_ff @(posedge clk) begin
-+  // The data register loads only with a valid row, so its clock is gated.
-+  logic pin_clk;
-+
-+  always_ff @(posedge clk)
-     if (reset)
-       row_valid <= 1'b0;
-     else
-       row_valid <= wdat_valid;
-+
-+  me_clock_gate u_pin_gate (.clk(clk), .enable(wdat_valid), .scan_en(scan_en), .gclk(pin_clk));
-+
-+  always_ff @(posedge pin_clk)
-     row_data <= wdat_data;
--  end
- 
-   // MACROS
-   // Slot s is macro s/2, words (s%2)*32 + row.
 diff -ru a/rtl/seaward_me.sv b/rtl/seaward_me.sv
 --- a/rtl/seaward_me.sv
 +++ b/rtl/seaward_me.sv

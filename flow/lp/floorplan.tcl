@@ -225,6 +225,19 @@ foreach name [concat $window_insts $block_insts] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $keepout -halo_width_y $keepout -row_min_width $min_row_width
 
+# The west pins need rows beside them, west of the column's keep-out.
+set west_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box xMax]] <= $west_x - $keepout + 0.001 && [um [$box yMin]] >= $column_bottom} {
+    incr west_rows
+  }
+}
+if {$west_rows == 0} {
+  error [format "no rows west of the west column (strip %.3f um, rows need %.1f um)" $west_strip $min_row_width]
+}
+puts "rows beside the west pins: $west_rows"
+
 # SCAN FLOPS
 # The constraints are read after the swap, which would drop their exceptions
 # on the flops that it rebuilds.

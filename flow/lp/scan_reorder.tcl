@@ -169,8 +169,47 @@ set out [open $report_file w]
 puts $out [join $lines \n]
 close $out
 
-# Nets that only the old order read are left with a driver and no load;
-# nothing is removed, since every QN net still drives its flop's logic or
-# the next SI.
+# REPEATERS LEFT WITHOUT A LOAD
+# Placement repair may have buffered a shift net before the new order. A
+# buffer or inverter whose output no longer drives anything goes, and so
+# does one before it that then drives nothing.
+proc reorder_is_repeater {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr {$cell ne "" && ([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])}]
+}
+set removed_repeaters 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![reorder_is_repeater $inst]} {
+      continue
+    }
+    set output NULL
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      } elseif {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0 || [$output getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed_repeaters
+      set again 1
+    }
+  }
+}
 puts "scan reorder: [dict size $chain_flops] chains, hops between clock nets $hops_before before, $hops_after after,\
-  $late_hops of them to a clock later by more than $scan_skew_tolerance ps"
+  $late_hops of them to a clock later by more than $scan_skew_tolerance ps, $removed_repeaters repeaters left without a load removed"

@@ -10,13 +10,14 @@ set constraints_dir [file normalize [file join $flow_dir .. constraints]]
 
 # FLOORPLAN
 # The same die, pins and south pin shapes as release 1.1 (from its committed
-# abstract), and new macro places: the west column moves west, so that the
-# channel between the columns holds the whole array beside the window
-# macros' read pins. The block buffers stay against the west face of the
-# west column, centred on the blk pins, and the rows west of them keep the
-# registers and buffers of the west pins.
+# abstract), and new macro places: the west column moves west and the block
+# buffers stand under the channel's west end, so that the channel between
+# the columns holds the whole array beside the window macros' read pins.
+# The strip west of the column keeps rows for the registers and buffers of
+# the west pins. The tap insertion dropped a strip of 14.04 um, just over the
+# shortest row, so it is 15 um.
 set drop_in_lef [file normalize [file join $flow_dir .. views seaward_me_1.1.lef]]
-set west_strip_width 14.0            ;# um of rows between the core's west edge and the first macro's keep-out
+set west_strip_width 15.0            ;# um between the core's west edge and the first macro's keep-out
 set block_place south                ;# block buffers: west (against the west column) or south (under the channel)
 set block_south_offset 0.0           ;# um east of the channel's west keep-out, for block_place south
 
@@ -34,7 +35,7 @@ set eco_hold_margin [setting ECO_HOLD_MARGIN 10]   ;# ps, on extracted routes, a
 # Scan order: the next clock net's early arrival at FF may exceed the last
 # one's by this much, and the chain may go this much further than the
 # nearest flop to find such a net (flow/lp/scan_reorder.tcl).
-set scan_skew_tolerance 10.0         ;# ps
+set scan_skew_tolerance 0.0          ;# ps
 set scan_detour 10.0                 ;# um
 
 # TRIALS
