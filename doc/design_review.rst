@@ -315,3 +315,89 @@ configuration.
        against +5.5 and +4.5 ps without a fence). The membership step is
        reported as one step.
      - run record "Floorplan trials of the 1.6 GHz grade"
+
+Review of the low-power release
+-------------------------------
+
+The section "The low-power release" of the specification was reviewed from
+the requirements, the release's limits and configuration, the power patch
+and the flow scripts under ``flow/lp``, with the first layouts of the
+release at hand. Runs named here are those of the release's flow
+(``make lp-eco``) and its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A west strip of 14.008 um lost its rows at the tap insertion, so the
+       487 west pins had no cells beside them, and the window pin register
+       and its gate stood across the west column. The floorplan check still
+       passed.
+     - serious
+     - The strip is 15 um (704 rows). The floorplan stage stops if no row
+       stands west of the west column, and the floorplan check fails if
+       the region west of the column has no rows or no cells.
+     - floorplan check ``west_rows`` (``make lp-check-floorplan``, which
+       fails the 14 um trial's placement); sign-off port budgets
+   * - The window pin register's gate took its enable straight from
+       ``wdat_valid``, an input port, and moved the 256 port registers onto
+       a gated branch, against the rule that wide-interface inputs are
+       captured by ungated registers next to their pins.
+     - serious
+     - The gate is removed and the window pin register stays ungated. The
+       seeds' difference and sum registers, whose stage valid comes from a
+       register, are gated in its place.
+     - sign-off ``slack`` (port budgets), own check ``check-port-clocks``
+       (``make lp-checks``)
+   * - The levers' estimates summed to 6.3 to 7.3 mW against the 6.81 mW
+       needed, with no total and no margin. 2,464 of the 3,599 bits that
+       synthesis gated sit behind the result slots' gates of the RTL, and
+       the first layout read 61.6 mW.
+     - serious
+     - Each lever is given with its measured figure from the release's
+       layouts, and the total against the goal. The nested gates stay,
+       because without them the slots' words keep 2,464 enable
+       multiplexers (66,691 cells against 61,931).
+     - sign-off goal ``logic_power_mw`` (``make signoff-1.3``), split by
+       ``scripts/power_split.py``
+   * - Placement repair buffered some shift nets before the new scan order,
+       and 27 buffers and inverters drove nothing afterwards.
+     - minor
+     - The scan order removes every repeater that it leaves without a load,
+       and the one before it if that then drives nothing.
+     - the clock-tree stage's log line (``repeaters left without a load
+       removed``); sign-off ``structure``
+   * - The scan order accepted a next clock net up to 10 ps later, although
+       any later net still needs a buffer by the section's own hold
+       arithmetic.
+     - minor
+     - The order accepts only a net that arrives no later at FF, within
+       10 um of the nearest flip-flop.
+     - ``scripts/hold_classes.tcl`` on the release's final layout (scan
+       inputs behind hold buffers)
+   * - The clock-tree plan gave no figures, the cluster lever stood only in
+       the table, and the run record that the section named did not exist.
+     - minor
+     - The tree is built as in release 1.0 and the section says so. The
+       run record "Low-power layout" gives clock-tree buffers, clock wire
+       and ``clock_power_mw`` against release 1.1.
+     - run record "Low-power layout"; sign-off ``clocks``
+   * - Several figures disagreed: the RTL gate table's sum, the channel's
+       row area, the density that the array's need was taken at, and a
+       macro clock estimate without a number. A settings comment still put
+       the block buffers against the west column.
+     - minor
+     - The figures are taken again from the floorplan report and the power
+       reports, the macro clock figure is given as an estimate (48.4 mW by
+       the models), and the comment is corrected.
+     - run record "Low-power layout"
+   * - The levers gave no area or timing cost, and the earlier section on
+       clock gates still said that synthesis infers no gate.
+     - minor
+     - The levers table gives cells and slack, and the low-power section
+       gives release 1.3's clock gates in a table of their own.
+     - synthesis summary of the release's netlist; sign-off ``slack``

@@ -103,6 +103,45 @@ diff -ru a/rtl/me_scheduler.sv b/rtl/me_scheduler.sv
        if (first_valid)
          first_q[rank_ctx_q] <= 1'b1;
        if (list_valid) begin
+diff -ru a/rtl/me_seed.sv b/rtl/me_seed.sv
+--- a/rtl/me_seed.sv
++++ b/rtl/me_seed.sv
+@@ -129,8 +129,16 @@
+     row0_q   <= row_valid && row_seed && row_index == 5'd0;
+     ctx1_q   <= row_ctx;
+     ref1_q   <= row_ref;
+-    ad_q     <= ad_d;
+-    neg_q    <= neg_d;
++  end
++
++  // The differences load only on a seed row, so their clock is gated.
++  logic ad_clk;
++
++  me_clock_gate u_ad_gate (.clk(clk), .enable(seed_row), .scan_en(scan_en), .gclk(ad_clk));
++
++  always_ff @(posedge ad_clk) begin
++    ad_q  <= ad_d;
++    neg_q <= neg_d;
+   end
+ 
+   // 3:2 COMPRESSOR
+@@ -179,9 +187,15 @@
+     else
+       valid2_q <= valid1_q;
+     {first2_q, last2_q, ctx2_q, ref2_q} <= {first1_q, last1_q, ctx1_q, ref1_q};
++  end
++
++  logic quad_clk;
++
++  me_clock_gate u_quad_gate (.clk(clk), .enable(valid1_q), .scan_en(scan_en), .gclk(quad_clk));
++
++  always_ff @(posedge quad_clk)
+     for (int w = 0; w < 4; w++)
+       quad_q[w] <= quad_d[w][11:0];
+-  end
+ 
+   // VECTOR COST OF THE CENTRE
+   // Starts a cycle after row 0 of the window and is ready before row 8 reaches the
 diff -ru a/rtl/seaward_me.sv b/rtl/seaward_me.sv
 --- a/rtl/seaward_me.sv
 +++ b/rtl/seaward_me.sv

@@ -315,6 +315,8 @@ if {$stage eq "place" && [llength $west_column] && [llength $east_column]} {
     south [list [$core xMin] [$core yMin] [$core xMax] $column_bottom]]
   set figures {}
   set dense {}
+  set region_rows [dict create]
+  set region_used [dict create]
   dict for {region bounds} $regions {
     lassign $bounds x0 y0 x1 y1
     set row_area 0.0
@@ -326,6 +328,8 @@ if {$stage eq "place" && [llength $west_column] && [llength $east_column]} {
       set used [expr {$used + [overlap_area [$inst getBBox] $x0 $y0 $x1 $y1]}]
     }
     set density [expr {$row_area > 0 ? $used / $row_area : 0.0}]
+    dict set region_rows $region $row_area
+    dict set region_used $region $used
     lappend figures [format "%s %.1f %%" $region [expr {100 * $density}]]
     if {$density > $region_density_max} {
       lappend dense $region
@@ -333,6 +337,12 @@ if {$stage eq "place" && [llength $west_column] && [llength $east_column]} {
   }
   verdict [expr {[llength $dense] == 0}] region_density \
     "[join $figures {, }] of the rows (limit [expr {round(100 * $region_density_max)}] %)"
+
+  # The west pins' registers and buffers need rows beside the pins.
+  verdict [expr {[dict get $region_rows west] > 0 && [dict get $region_used west] > 0}] west_rows \
+    [format "%.0f um2 of rows and %.0f um2 of cells west of the west column" \
+      [expr {[dict get $region_rows west] / double([$block getDbUnitsPerMicron]) ** 2}] \
+      [expr {[dict get $region_used west] / double([$block getDbUnitsPerMicron]) ** 2}]]
 
   # The array's flip-flops must stand in its fence, or where no fence is
   # drawn, in the regions that ARRAY_REGION names (by default the channel

@@ -56,10 +56,12 @@ step grade-layout make grade-eco
 step grade-routed python3 scripts/check_routed.py build/1600/layout/finish.rpt signoff/pending
 step grade-routed-equivalence make grade-equivalence-routed
 
-# The low-power release: its clock-gated synthesis proved equal to the
-# patched RTL, placement, early sign-off and floorplan check, the flow
-# through the ECO stage with the routed report held to the same bars, and
-# the routed netlist proved equal to the patched RTL.
+# The low-power release: the patched copy's design and bench, its
+# clock-gated synthesis proved equal to the patched RTL, placement, early
+# sign-off and floorplan check, the flow through the ECO stage with the
+# routed report held to the same bars, and the routed netlist proved equal
+# to the patched RTL.
+step lp-function make lp-function
 step lp-synthesis make lp-synth
 step lp-equivalence make lp-equivalence
 step lp-placement make lp-place

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
 
 # TREE
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 report_cts -out_file $layout_dir/cts_tree.rpt
 
 # MACROS ON THE REGISTER TREE

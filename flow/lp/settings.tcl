@@ -28,6 +28,11 @@ set block_south_offset 0.0           ;# um east of the channel's west keep-out, 
 set max_wire_length 60               ;# um
 
 # CLOCK TREE AND HOLD
+# Leaves of at most 32 sinks within 30 um, from the register clusters. With
+# the builder's own clusters the tree took 1,083 buffers, among them 327
+# BUFx12f and 25 BUFx24, for 10.97 mW on the workload; with these it took
+# 1,145 smaller ones for 9.35 mW (run record "Low-power layout").
+set cts_options {-sink_clustering_size 32 -sink_clustering_max_diameter 30}
 # Hold is repaired on extracted routes, in the ECO stage. The clock tree
 # and routing stages repair only hold misses beyond the estimate.
 set estimate_hold_margin 0           ;# ps, on the placement and global-route estimates
