@@ -1144,65 +1144,96 @@ another.
 Levers
 ~~~~~~
 
-================================== =========== ===================================
-lever                              estimate    cost
-================================== =========== ===================================
-clock gates from register enables  2 mW        580 gates (ICGx1), 4.6 uW each of
-(synthesis)                                    tree and gate power, enables timed
-                                               to the gates
-clock gates in the RTL on the      2 mW        5 gates, a ``scan_en`` port on two
-seeds, centres, projection words               units
-and window pin register
-scan order by clock net            1.3 mW      none in function, shift wires up
-                                               to 10 um longer
-array whole in the channel         1 to 2 mW   the west column moves 23 um west
-(repair buffers, wire)                         and the block buffers move south
-clock tree from the register       not         bounds on the tree builder
-clusters                           counted
-gating the macros' clocks          estimate    outside the goal, not taken
-================================== =========== ===================================
+The goal needs 6.81 mW out of the standard cells. The figures below were
+measured with sign-off's power check on the release's layouts (run record
+"Low-power layout"); each is the change that the lever made there.
+
+=================================== =========== ========================================
+lever                               measured    cost
+=================================== =========== ========================================
+clock gates from register enables   1.9 mW      580 gates (ICGx1), 5,500 fewer cells
+(synthesis)                                     than 1.1's netlist, enables timed to
+                                                the gates
+clock gates in the RTL (power       1.1 mW      6 gates, a ``scan_en`` port on the
+patch)                                          scheduler and the projection
+array whole in the channel, scan    4.1 mW      the west column 22 um west, the block
+order by clock net                              buffers under the channel, no cost in
+                                                function
+tree leaves from the register       1.7 mW      62 more clock buffers, smaller ones
+clusters
+gating the macros' clocks           estimate    outside the goal, not taken
+=================================== =========== ========================================
+
+The synthesis gates count the flip-flop power of the bits that they
+gated. The first layout read 61.6 mW, and the rest of its 6.0 mW came
+from the floorplan and the scan order, mostly in repair and hold buffers.
+The power patch took the next layout to 60.5 mW. The seeds' gates then
+lowered the flip-flops by 0.5 mW, but that layout read 62.0 mW, because
+its clock tree and hold buffers came out 1.8 mW worse, and the tree's
+leaves took the same netlist to 60.3 mW. The clock tree's power thus moved
+by up to 1.4 mW between layouts that differed in a few registers, so the
+margin of 0.5 mW is small against that spread.
 
 - **Clock gates from enables.** Synthesis turns each enable shared by at
   least four registers into a gate on the kit's ICG. It found 580 such
-  sets, 3,599 bits, of which 2,464 are the result slots' words, which are
-  already behind the slot gates of the RTL. It leaves 676 bits whose
-  enable is late or untimed. Layout joins each inferred gate's test
-  enable to ``scan_en`` (``flow/lp/gate_test_enable.tcl``), so that every
-  gate passes the clock in shift.
+  sets, 3,599 bits, of which 2,464 are the result slots' words behind the
+  slot gates of the RTL. Those nested gates switch only while the slot
+  gate is open, and without them the slots' words keep 2,464 enable
+  multiplexers (66,691 cells against 61,931), so they stay. Synthesis
+  leaves 676 bits whose enable is late or untimed. Layout joins each
+  inferred gate's test enable to ``scan_en``
+  (``flow/lp/gate_test_enable.tcl``), so that every gate passes the clock
+  in shift.
 - **Clock gates in the RTL.** Synthesis finds no enable on registers that
-  are written in the else branch of a reset or that load on every cycle
+  are written in the else branch of a reset, or that load on every cycle
   whether their stage is valid or not. The power patch (``eco/lp.patch``)
-  gates five such groups, 1,096 bits that drew 1.9 mW in release 1.1:
+  gates six such groups, 1,032 bits that drew 1.9 mW in release 1.1:
 
-  ================================ ===== ======= =======================
-  registers                        bits  mW 1.1  gate enable
-  ================================ ===== ======= =======================
-  scheduler ``seed_q``             192   0.34    ``seed_valid``
-  scheduler ``centre_x_q``,        288   0.51    ``proj_out_valid``
-  ``centre_y_q``
-  projection ``word_x2_q``,        240   0.45    ``run_q`` (stage 1
-  ``word_y2_q``                                  valid)
-  projection ``word_x3_q``,        120   0.23    ``valid2_q``
+  ================================= ===== ======= ==========================
+  registers                         bits  mW 1.1  gate enable
+  ================================= ===== ======= ==========================
+  scheduler ``seed_q``              192   0.34    ``seed_valid``, not in reset
+  scheduler ``centre_x_q``,         288   0.51    ``proj_out_valid``, not in
+  ``centre_y_q``                                  reset
+  projection ``word_x2_q``,         240   0.45    ``run_q`` (stage 1 valid)
+  ``word_y2_q``
+  projection ``word_x3_q``,         120   0.23    ``valid2_q``
   ``word_y3_q``
-  window ``row_data``              256   0.53    ``wdat_valid``
-  ================================ ===== ======= =======================
+  seeds ``ad_q``, ``neg_q``         144   0.30    ``seed_row``
+  seeds ``quad_q``                  48    0.10    ``valid1_q``
+  ================================= ===== ======= ==========================
 
   A gated register keeps its old value where release 1.1 loaded one that
-  nothing reads: the projection words outside a valid stage, and the
-  window pin register while ``wdat_valid`` is low. The ports see the same
-  sequence, so the locked bench, cases and model pass unchanged.
+  nothing reads: the projection's and the seeds' stages outside a valid
+  stage. The ports see the same sequence, so the locked bench, cases and
+  model pass unchanged. The window pin register stays ungated: its gate
+  would take its enable straight from ``wdat_valid``, and the wide
+  interfaces are captured by ungated registers next to their pins.
 - **Scan order.** After the tree, each chain keeps its flip-flops and its
   first and last flip-flop and is ordered anew, one clock net after
   another, by nearest neighbour. A chain goes on to a net whose early
-  arrival at FF is no more than 10 ps later than the last one's, if one
-  lies within 10 um of the nearest flip-flop. The hops between clock nets
-  fell from 11,668 to 2,167 in the first layout.
+  arrival at FF is no later than the last one's, if one lies within 10 um
+  of the nearest flip-flop. The hops between clock nets fell from about
+  11,200 to about 2,100, and the shift paths' hold buffers from 7,599 to
+  about 1,900. Most hops that remain still take a buffer, because the
+  derates of the unshared branches, the uncertainty and the margin add up
+  to the 33 ps.
+- **Tree leaves.** The tree builder clusters the sinks itself. With leaves
+  of at most 32 sinks within 30 um it built 1,145 buffers, mostly BUFx6f
+  and BUFx2, where its own clusters took 1,083 with 327 BUFx12f and 25
+  BUFx24: 9.35 mW against 10.97 mW. A buffer list without the large cells
+  took 1,725 buffers and 10.74 mW, and leaves of 48 within 25 um 9.21 mW
+  but +5.7 ps of setup.
 - **Macro clocks.** The macro models charge the clock pin on every cycle:
-  4.03 mW for each window macro and 8.07 mW for each block-buffer macro.
-  A gate on each macro's clock with its chip enable would save most of
-  that, by the models alone. It falls outside the goal, and the macros'
-  clock pins hang on the register tree at the flip-flops' depth, so we
-  leave it out and give the figure as an estimate.
+  4.03 mW for each window macro and 8.07 mW for each block-buffer macro,
+  48.4 mW in all by the models. A gate on each macro's clock with its chip
+  enable would save most of that, as an estimate on the models alone. It
+  falls outside the goal, and the macros' clock pins hang on the register
+  tree at the flip-flops' depth, so we leave it out.
+
+Release 1.3's clock gates are the 45 of the RTL of release 1.0, the gate of
+the SEARCHED counter, the six of the power patch and the 580 that
+synthesis infers: 632 in all.
 
 Floorplan
 ~~~~~~~~~
@@ -1214,14 +1245,14 @@ window leaves. The array reads the window macros' outputs, which face the
 channel, and the block buffers' outputs, which faced west. So the
 floorplan gives the array the channel whole:
 
-- The west column moves west until 14 um of rows stand between it and the
-  core's west edge, which is the shortest row that gets a tap.
+- The west column moves west until 15 um of rows stand between its
+  keep-out and the core's west edge. The tap insertion dropped a strip of
+  14.04 um, just over the shortest row. The strip holds the west pins'
+  registers and buffers (2,854 um2 of rows).
 - The block buffers move under the channel's west end, side by side with
   their pins facing west and their tops at the columns' keep-out. The
   block reaches the array from the south, where the channel opens.
-- The channel widens from 55.04 um to 78.04 um. Its free rows hold
-  about 13,500 um2, against about 10,000 um2 that the array needs at 70%
-  density.
+- The channel widens from 55.04 um to 77.02 um.
 
 The floorplans were judged on the netlist with the synthesis gates, at
 placement with ideal clocks and after the clock-tree stage (run record
@@ -1237,26 +1268,27 @@ block buffers west, strip 14 um, channel 69.68      -78.3      +4.3       94.5%
 block buffers south, strip 14 um, channel 78.04     -40.8      +11.2      99.7%
 =================================================== ========== ========== ===========
 
-With the block buffers west, their 128 output registers and parts of
-the rows near them stay west of the column. With them south, the whole
-array stands in the channel. That floorplan routed at +21.3 ps after the
-ECO stage, against +13.4 ps for release 1.0's floorplan on the same
-netlist, so it is kept. The floorplan check holds at least 95% of the
-array's flip-flops in the channel (``ARRAY_REGION=channel``), and it fails
-release 1.0's placement at 66.7%.
+With the block buffers west, their 128 output registers and parts of the
+rows near them stay west of the column. With them south, the whole array
+stands in the channel. That floorplan routed at +21.3 ps after the ECO
+stage, against +13.4 ps for release 1.0's floorplan on the same netlist,
+so it is kept, with the strip at 15 um. The floorplan check holds at least
+95% of the array's flip-flops in the channel (``ARRAY_REGION=channel``),
+fails release 1.0's placement at 66.7%, and fails a layout with no rows or
+cells west of the west column.
 
 Clock tree, hold repair and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built as in release 1.0, with a skew bound of 30 ps and the
-macros' clock pins hung on the register tree afterwards. Each gate stands
-with its registers, because the placer sees its output net, and the tree
-builder gives each gated net a tree of its own below the gate. The
-clock-tree buffers are counted in the run record against release 1.1,
-with the clock wire and ``clock_power_mw``.
+The tree is built with release 1.0's skew bound of 30 ps and the leaves
+above, and the macros' clock pins are hung on the register tree
+afterwards. Each gate stands with its registers, because the placer sees
+its output net, and the tree builder balances each gated branch against
+the rest of the tree.
 
 Hold is repaired as in the 1.6 GHz grade: with a margin of 0 on the
 estimates of the clock-tree and routing stages, and with 10 ps on the
 extracted routes in the ECO stage, at the fast corner on constraints that
 leave ``scan_en`` and ``test_mode`` free. The scan order by clock net comes
-before any hold repair.
+before any hold repair, and the repeaters that it leaves without a load
+are removed.
