@@ -1213,9 +1213,9 @@ margin of 0.5 mW is small against that spread.
   first and last flip-flop and is ordered anew, one clock net after
   another, by nearest neighbour. A chain goes on to a net whose early
   arrival at FF is no later than the last one's, if one lies within 10 um
-  of the nearest flip-flop. The hops between clock nets fell from about
-  11,200 to about 2,100, and the shift paths' hold buffers from 7,599 to
-  about 1,900. Most hops that remain still take a buffer, because the
+  of the nearest flip-flop. In the signed-off layout the hops between clock
+  nets fell from 11,458 to 2,255, and the shift paths' hold buffers from
+  7,599 to 2,517. Most hops that remain still take a buffer, because the
   derates of the unshared branches, the uncertainty and the margin add up
   to the 33 ps.
 - **Tree leaves.** The tree builder clusters the sinks itself. With leaves

@@ -154,6 +154,24 @@ figure.
      - 0
      - 0
      - 27,485
+   * - :doc:`11_lp_layout` (layout 1, release 1.3)
+     - 2b17f3b
+     - power check
+     - -40.8
+     - -0.18
+     - +11.3 (FF, extracted)
+     - 0
+     - 0
+     - 26,430
+   * - :doc:`11_lp_layout` (signed off, release 1.3)
+     - 9617024
+     - sign-off
+     - -77.4
+     - -0.42
+     - +12.9 (FF, extracted)
+     - 0
+     - 0
+     - 26,625
 
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the
