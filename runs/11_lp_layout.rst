@@ -137,7 +137,7 @@ figure                        release 1.1              release 1.3
 synthesized cells             67,417                   61,871
 hold buffers on SI / D        7,599 / 2,159            2,517 / 2,482
 clock nets, clock wire        947, 35.6 mm             1,779, 37.4 mm
-``clock_power_mw``            --                       see sign-off below
+``clock_power_mw``            10.15 mW                 9.58 mW
 gated flip-flop clock pins    11,908 of 21,471 (55.5%) 14,075 of 21,471 (65.6%)
 array flip-flops in channel   66.7% (1.0 placement)    97.5% at placement
 channel width                 55.04 um                 77.02 um

@@ -26,33 +26,35 @@ Release 1.1: the recorded run of the ECO configuration on 8fde498, whose
 figures the release run on e71a325 repeated (`runs/08_functional_eco.rst`).
 Release 1.2, the 1.6 GHz grade: the recorded run of
 `signoff/seaward_me_1600.toml` on 22dd892 and the release run on 85a41b5
-(`runs/10_grade_layout.rst`). `runs/signoff.csv` holds the recorded figures
-of all three.
+(`runs/10_grade_layout.rst`). Release 1.3, the low-power release: the
+recorded run of `signoff/seaward_me_lp.toml` on 9617024 (`runs/11_lp_layout.rst`).
+`runs/signoff.csv` holds the recorded figures of all four.
 
-| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) |
-|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) |
-| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps |
-| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) |
-| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 |
-| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% |
-| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps |
-| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same |
-| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off |
-| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 |
-| utilization | 62% start | 72.2% | -- | 72.8% |
-| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 |
-| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) |
-| routing, DRC, LVS | no violation | pass | pass | pass |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
-| ECO goals | added <= 600, moved 0, rerouted <= 3,000 | -- | 556, 0, 2,654 | -- |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) |
+| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) |
+|---|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +33.3 ps (TT +123.9, FF +161.1) |
+| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +461.1 ps |
+| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +11.3 ps at FF (TT +19.9, SS +32.5) |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | own check, see below |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 |
+| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | **VDD 3.43%, VSS 3.16% at a block buffer: open** |
+| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.1 mW at 667 ps; standard cells 60.30 mW (goal 60.8; 1.1: 67.61) |
+| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same |
+| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off |
+| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | own check, see below |
+| utilization | 62% start | 72.2% | -- | 72.8% | own check, see below |
+| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net |
+| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) |
+| routing, DRC, LVS | no violation | pass | pass | pass | pass |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+| ECO goals | added <= 600, moved 0, rerouted <= 3,000 | -- | 556, 0, 2,654 | -- | -- |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | OPEN, 29 passed, IR pending (record); release run below |
 
-Closed: the three releases are signed off (SIGNOFF PASS, with the record
+Closed: releases 1.0 to 1.2 are signed off (SIGNOFF PASS, with the record
 compared) and the project's own checks (scan shift through every chain,
 the four-state reset, Vt mix, utilization, port-register clocks and
-`running_best`) pass on all three layouts. `signoff/pending` is empty. CI
+`running_best`) pass on all three layouts. `signoff/pending` holds one
+row, release 1.3's IR drop. CI
 (`make ci`) passed 22 of 22 steps on a clean clone of 85a41b5 with an empty
 home folder, in 27.5 minutes beside a sign-off run, and rebuilt both
 layouts with the same final DEF as the signed-off ones; on a clean clone of
@@ -62,8 +64,24 @@ of 306ba82, passed again (30 passed, the record compared 18 of 18 with
 equal figures), and so did that of release 1.1 on ab87203 (31 passed,
 record 18 of 18).
 
+Release 1.3 meets its power goal: 60.30 mW of standard-cell power on the
+workload at TT against 60.8 mW, from release 1.1's 67.61 mW. Its recorded
+sign-off on 9617024 passed 29 checks and failed one, the IR drop, which
+stands in `signoff/pending` (below).
+
 Open:
 
+- **Release 1.3's IR drop.** The block-buffer macro `u_rf_right` reads
+  3.43% on VDD and 3.16% on VSS against 3%, at its stated 1 mW, because
+  only one VDD strap crosses it where it now stands under the channel.
+  Every standard cell stays within 0.9%. A layout with both block buffers
+  on release 1.0's strap phase passed the IR check but read 61.04 mW, over
+  the power goal, so the release keeps the layout that meets the goal and
+  its verdict is SIGNOFF OPEN (`runs/11_lp_layout.rst`).
+- **Release 1.3's power margin** is 0.5 mW, while the clock tree's power
+  moved by up to 1.4 mW between layouts of nearly equal netlists. The
+  macros' clock gating would save about 48 mW by the models alone, outside
+  the goal, and was not done.
 - Mutants 94, 96 and 101 of the control draw survive and change nothing at
   the ports, and 1, 4, 5 and 25 of the main draw survive (25 is numbered
   26 in the draw of the patched copy), each with its reason in the
@@ -99,6 +117,7 @@ Open:
 |---|---|---|---|
 | 1.0 | ee87184 | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
 | 1.1 | e71a325 | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
+| 1.3 | see below | `signoff run signoff/seaward_me_lp.toml --record` on 9617024: SIGNOFF FAIL on the IR drop alone (29 passed), which then went on the pending list; `--release` below | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
@@ -117,6 +136,18 @@ specification's section "The 1.6 GHz grade" gives the plan, and the
 integration notes give what the grade changes for the chip. Its unit
 picture is `runs/units_1600.png`.
 
+Release 1.3 is the patched RTL of 1.1 with the power patch
+`eco/lp.patch` (six clock gates on registers that hold for long
+stretches), synthesized with clock gating from register enables and laid
+out by the flow in `flow/lp` with release 1.0's constraints. The west
+window column stands 22 um further west and the block buffers under the
+channel, so that the array stands whole in the channel (97.5% of its
+flip-flops at placement); the scan chains are ordered by clock net after
+the tree; the tree's leaves come from the register clusters. Hold buffers
+fell from 10,356 to 5,433. The specification's section "The low-power
+release" gives the plan and the review; its unit picture is
+`runs/units_lp.png`.
+
 ## Running
 
 The test command, which CI runs:
@@ -134,22 +165,25 @@ on the 1.0 layout, whose routed report it holds to the same bars. For the
 1.6 GHz grade it synthesizes the patched RTL, places it, runs the early
 sign-off and the floorplan check, runs the flow through the ECO stage,
 holds the routed report to the same bars and proves the routed netlist
-equal to the patched RTL. It prints one line per step and ends on a count.
+equal to the patched RTL, and it does the same for release 1.3, after
+sign-off's design and bench checks on its patched copy and the proof of
+its clock-gated netlist. It prints one line per step and ends on a count.
 
-`make signoff` builds and signs off the three releases: for 1.0 everything
+`make signoff` builds and signs off the four releases: for 1.0 everything
 from the RTL to the GDS, the views, the whole sign-off and the project's own
 checks, then for 1.1 the patched copy, its synthesis, the ECO on the 1.0
 final database, its views, the whole sign-off of
 `signoff/seaward_me-searched.toml` and the own checks on the ECO layout,
 then for 1.2 the grade's synthesis and layout, its views, the whole
 sign-off of `signoff/seaward_me_1600.toml` and the own checks on its
-layout.
+layout, then the same for 1.3 with `signoff/seaward_me_lp.toml`.
 Other targets: `make synth`, `make place`, `make finish`, `make eco`,
 `make views` (and `make update-views` to renew the committed ones),
 `make check-views`, `make checks`, `make picture`, `make edges`,
 `make bench`, `make equivalence`, for 1.1 the `eco-*` targets listed in
-`eco/README.rst`, and for the grade the `grade-*` targets of
-`flow/1600/grade.mk`. A stage reruns when the content of its inputs changes.
+`eco/README.rst`, for the grade the `grade-*` targets of
+`flow/1600/grade.mk`, and for release 1.3 the `lp-*` targets of
+`flow/lp/lp.mk`. A stage reruns when the content of its inputs changes.
 
 ## Tools
 
@@ -168,7 +202,7 @@ provides the cells and macro views.
 | `tb/` | the testbench, scan and reset benches, macro and clock-gate models |
 | `model/`, `tests/cases/` | reference model and the generated bench cases |
 | `constraints/` | SDC by mode (`func`, `shift`), and the grade's in `constraints/1600` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600`, release 1.3's in `flow/lp` |
 | `views/` | the committed LEF abstract and the SS and FF timing models |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
