@@ -35,20 +35,20 @@ recorded run of `signoff/seaward_me_lp.toml` on 9617024 (`runs/11_lp_layout.rst`
 | core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +33.3 ps (TT +123.9, FF +161.1) |
 | setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +461.1 ps |
 | hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +11.3 ps at FF (TT +19.9, SS +32.5) |
-| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | own check, see below |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +77.5 ps (own check) |
 | throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 |
 | IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | **VDD 3.43%, VSS 3.16% at a block buffer: open** |
 | power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.1 mW at 667 ps; standard cells 60.30 mW (goal 60.8; 1.1: 67.61) |
 | die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same |
 | drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off |
-| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | own check, see below |
-| utilization | 62% start | 72.2% | -- | 72.8% | own check, see below |
+| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 4.7% of 76,339 |
+| utilization | 62% start | 72.2% | -- | 72.8% | 70.5% |
 | scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net |
 | synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) |
 | routing, DRC, LVS | no violation | pass | pass | pass | pass |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
 | ECO goals | added <= 600, moved 0, rerouted <= 3,000 | -- | 556, 0, 2,654 | -- | -- |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | OPEN, 29 passed, IR pending (record); release run below |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | FAIL on the IR drop alone, 30 passed (release), IR on the pending list |
 
 Closed: releases 1.0 to 1.2 are signed off (SIGNOFF PASS, with the record
 compared) and the project's own checks (scan shift through every chain,
@@ -67,7 +67,13 @@ record 18 of 18).
 Release 1.3 meets its power goal: 60.30 mW of standard-cell power on the
 workload at TT against 60.8 mW, from release 1.1's 67.61 mW. Its recorded
 sign-off on 9617024 passed 29 checks and failed one, the IR drop, which
-stands in `signoff/pending` (below).
+stands in `signoff/pending` (below). The release run on 4a0849b passed 30
+checks, compared the record 19 of 19, and failed the IR drop again, so
+release 1.3 is not signed off. Its own checks (`make lp-checks`) pass 6 of
+6. CI (`make ci`) passed 32 of 32 steps on a clean clone of 4a0849b with an
+empty home folder in 26.8 minutes, beside the release run, and rebuilt the
+final DEFs of 1.0, 1.2 and 1.3 byte for byte (1.0 0584ae26..., 1.2
+25d1acb3..., 1.3 f64f16c5...).
 
 Open:
 
@@ -117,7 +123,7 @@ Open:
 |---|---|---|---|
 | 1.0 | ee87184 | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
 | 1.1 | e71a325 | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
-| 1.3 | see below | `signoff run signoff/seaward_me_lp.toml --record` on 9617024: SIGNOFF FAIL on the IR drop alone (29 passed), which then went on the pending list; `--release` below | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
+| 1.3 | 4a0849b | `signoff run signoff/seaward_me_lp.toml --record` on 9617024: 29 passed, IR drop failed; `--release` on 4a0849b: 30 passed, record 19 of 19 compared, IR drop failed (shown as open from `signoff/pending`), so SIGNOFF FAIL: not signed off; later commits change documents only | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
