@@ -283,7 +283,7 @@ foreach name $south_pins {
 puts "south pins: [llength $south_pins] placed as in [file tail $drop_in_lef]"
 
 # POWER GRID
-source $flow_dir/pdn.tcl
+source $lp_dir/pdn.tcl
 
 # SAVE
 set report [open $layout_dir/floorplan.rpt w]

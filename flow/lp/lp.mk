@@ -21,7 +21,7 @@ LP_SYNTH_OPTIONS := gating=1 gating_min_bits=4
 
 .PHONY: lp-synth lp-equivalence lp-floorplan lp-place lp-cts lp-route lp-finish lp-eco \
   lp-views lp-update-views lp-checks lp-checks-selftest lp-check-floorplan \
-  lp-equivalence-routed lp-early lp-signoff lp-picture
+  lp-equivalence-routed lp-early lp-signoff lp-picture lp-grid-picture
 
 # SOURCE
 # Release 1.1's patch, then the power patch (clock gates on registers that
@@ -77,7 +77,7 @@ lp_script_cts = $(LP_FLOW)/cts.tcl
 lp_script_route = $(LP_FLOW)/route.tcl
 lp_script_finish = flow/finish.tcl
 lp_script_eco = $(LP_FLOW)/eco.tcl
-lp_inputs_floorplan = flow/pdn.tcl flow/scan_insert.tcl $(LP_FLOW)/gate_test_enable.tcl flow/pin_order.cfg \
+lp_inputs_floorplan = $(LP_FLOW)/pdn.tcl flow/scan_insert.tcl $(LP_FLOW)/gate_test_enable.tcl flow/pin_order.cfg \
   views/$(TOP)_1.1.lef
 lp_inputs_place = flow/scan_stitch.tcl
 lp_inputs_cts = $(LP_FLOW)/scan_reorder.tcl $(call stage_hooks,cts)
@@ -143,6 +143,17 @@ $(LP_BUILD)/pictures/units.png: $(LP_LAYOUT)/eco.odb flow/settings.tcl flow/unit
 	  || { tail -n 20 $(@D)/units.log; exit 1; }
 	@sed -n '/^units:/,$$p' $(@D)/units.log
 
+# The supply grid over the two block buffers, from the final layout.
+lp-grid-picture: $(LP_BUILD)/pictures/block_buffer_grid.png
+
+$(LP_BUILD)/pictures/block_buffer_grid.png: $(LP_LAYOUT)/eco.odb flow/settings.tcl $(LP_FLOW)/settings.tcl \
+  $(LP_FLOW)/grid_picture.tcl
+	@mkdir -p $(@D)
+	@$(lp_env) DEF=$(LP_LAYOUT)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(LP_FLOW)/grid_picture.tcl > $(@D)/grid.log 2>&1 \
+	  || { tail -n 20 $(@D)/grid.log; exit 1; }
+	@grep '^grid picture:' $(@D)/grid.log
+
 # EARLY SIGN-OFF AND FLOORPLAN CHECK
 # The array stands whole in the channel: the floorplan check counts its
 # flip-flops there alone, and takes the channel's new width.
@@ -205,3 +216,4 @@ lp-equivalence-routed: $(LP_LAYOUT)/eco.odb
 # SIGN-OFF
 lp-signoff: $(LP_LAYOUT)/eco.odb lp-views $(LP_DESIGN)
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff/$(TOP)_$(LP)
+

@@ -21,6 +21,12 @@ set west_strip_width 15.0            ;# um between the core's west edge and the 
 set block_place south                ;# block buffers: west (against the west column) or south (under the channel)
 set block_south_offset 0.0           ;# um east of the channel's west keep-out, for block_place south
 
+# POWER GRID
+# The block buffers get a grid of their own (flow/lp/pdn.tcl): an M8 strap
+# over each M4 supply line, joined to it by a stack at the line's middle.
+set block_strap_width 0.288          ;# um, M8 strap over each block-buffer supply line
+set block_stack_columns 8            ;# cuts along the line in the middle stack
+
 # PLACEMENT
 # As in the 1.6 GHz grade: placement and clock-tree repair buffer every wire
 # longer than this, so that no single buffer drives the window macros'
