@@ -162,7 +162,7 @@ def natural_key(text):
 
 
 # VALUE CHANGES
-def scan(stream, path, registers, clock_codes):
+def scan(stream, path, registers, clock_codes, declared):
     """Count, at every rising edge of each clock, the registers whose word differs across that time step."""
     watched = defaultdict(list)
     for index, register in enumerate(registers):
@@ -223,6 +223,9 @@ def scan(stream, path, registers, clock_codes):
         else:
             continue
         if code not in watched:
+            if code not in declared:
+                shown = line.decode(errors="replace").strip()[:40]
+                raise Unreadable(f"{path}: the value change '{shown}' names no declared variable (corrupt dump?)")
             continue
         if code not in before:
             before[code] = value.get(code)
@@ -319,7 +322,8 @@ def main():
             for register in registers:
                 register.ids = [code.encode() for code in register.ids]
 
-            edges = scan(stream, args.dump, registers, clock_codes)
+            declared = {code.encode() for code, _ in variables.values()}
+            edges = scan(stream, args.dump, registers, clock_codes, declared)
     except (Unreadable, OSError, UnicodeError) as error:
         print(f"register_activity: {error}", file=sys.stderr)
         return 1

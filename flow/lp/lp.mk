@@ -217,3 +217,4 @@ lp-equivalence-routed: $(LP_LAYOUT)/eco.odb
 lp-signoff: $(LP_LAYOUT)/eco.odb lp-views $(LP_DESIGN)
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff/$(TOP)_$(LP)
 
+include flow/lp/activity.mk
