@@ -25,7 +25,7 @@ set block_south_offset 0.0           ;# um east of the channel's west keep-out, 
 # The block buffers get a grid of their own (flow/lp/pdn.tcl): an M8 strap
 # over each M4 supply line, joined to it by a stack at the line's middle.
 set block_strap_width 0.288          ;# um, M8 strap over each block-buffer supply line
-set block_stack_columns 8            ;# cuts along the line in the middle stack
+set block_stack_columns 5            ;# cuts along the line in the middle stack; at 8 the M7 pad broke the 640 nm width rule
 
 # PLACEMENT
 # As in the 1.6 GHz grade: placement and clock-tree repair buffer every wire
