@@ -24,8 +24,12 @@ set block_south_offset 0.0           ;# um east of the channel's west keep-out, 
 # POWER GRID
 # The block buffers get a grid of their own (flow/lp/pdn.tcl): an M8 strap
 # over each M4 supply line, joined to it by a stack at the line's middle.
+# The stack's M5 and M7 pads run across their layers' direction, so their
+# length is bounded: at 8 cuts the M7 pad broke the 640 nm width limit, and
+# at 5 the M5 pad (0.480 um) was an even multiple of the layer's minimum
+# width, which the rules forbid.
 set block_strap_width 0.288          ;# um, M8 strap over each block-buffer supply line
-set block_stack_columns 5            ;# cuts along the line in the middle stack; at 8 the M7 pad broke the 640 nm width rule
+set block_stack_columns 6            ;# cuts along the line in the middle stack
 
 # PLACEMENT
 # As in the 1.6 GHz grade: placement and clock-tree repair buffer every wire
@@ -34,11 +38,12 @@ set block_stack_columns 5            ;# cuts along the line in the middle stack;
 set max_wire_length 60               ;# um
 
 # CLOCK TREE AND HOLD
-# Leaves of at most 32 sinks within 30 um, from the register clusters. With
-# the builder's own clusters the tree took 1,083 buffers, among them 327
-# BUFx12f and 25 BUFx24, for 10.97 mW on the workload; with these it took
-# 1,145 smaller ones for 9.35 mW (run record "Low-power layout").
-set cts_options {-sink_clustering_size 32 -sink_clustering_max_diameter 30}
+# Leaves of at most 32 sinks within 40 um, from the register clusters.
+# Within 30 um the leaves of the final layout held 16 to 27 sinks where the
+# registers stand apart, and the tree took 1,805 buffers for 11.1 mW; within
+# 40 um most leaves fill to 32 (run record "Supply grid at the block
+# buffers").
+set cts_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
 # Hold is repaired on extracted routes, in the ECO stage. The clock tree
 # and routing stages repair only hold misses beyond the estimate.
 set estimate_hold_margin 0           ;# ps, on the placement and global-route estimates
