@@ -1223,7 +1223,11 @@ margin of 0.5 mW is small against that spread.
   and BUFx2, where its own clusters took 1,083 with 327 BUFx12f and 25
   BUFx24: 9.35 mW against 10.97 mW. A buffer list without the large cells
   took 1,725 buffers and 10.74 mW, and leaves of 48 within 25 um 9.21 mW
-  but +5.7 ps of setup.
+  but +5.7 ps of setup. After the grid change below, the same bound gave
+  1,805 buffers and 11.1 mW, because where the registers stand apart the
+  30 um diameter binds first and the leaves held 16 to 27 sinks. Within
+  40 um most leaves fill to 32, and the tree took 1,386 buffers for
+  9.36 mW, so the release uses 40 um.
 - **Macro clocks.** The macro models charge the clock pin on every cycle:
   4.03 mW for each window macro and 8.07 mW for each block-buffer macro,
   48.4 mW in all by the models. A gate on each macro's clock with its chip
@@ -1292,3 +1296,44 @@ extracted routes in the ECO stage, at the fast corner on constraints that
 leave ``scan_en`` and ``test_mode`` free. The scan order by clock net comes
 before any hold repair, and the repeaters that it leaves without a load
 are removed.
+
+Power grid at the block buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block buffer takes its supply on 18 VDD and 19 VSS lines on M4, 96 nm
+wide, that run across its 8.36 um width. The static analysis gives it
+9.2 mW (8.2 mW from its model on the workload and the 1 mW that the
+limits state), and it draws the current at the macro's middle, 0.73 mA on
+each VDD line. Release 1.0's grid reaches a line only where an M9 strap
+crosses it, through a stack with three cuts on V4, V6, V7 and V8 and one on
+V5, because the kit's generated M5 to M6 via takes a single
+cut. Under the channel one strap of each net crosses ``u_rf_right``, 1.9 um
+west (VDD) and 1.7 um east (VSS) of its middle. The path from the middle of
+a line to the strap then has about 33 ohm:
+
+========================= ======== ==============================
+part                      ohm      reason
+========================= ======== ==============================
+M4 line, 1.9 um           9.6      0.487 ohm a square, 96 nm wide
+V4, three cuts            3.9      11.8 ohm a cut
+V5, one cut               11.8
+V6, V7 and V8             7.6      8.2, 8.2 and 6.3 ohm a cut, three each
+========================= ======== ==============================
+
+At 0.73 mA that is 24 mV, 3.4% of 0.7 V, which the sign-off of release 1.3
+on 9617024 read (3.43% on VDD, 3.16% on VSS). The window macros are wider
+and crossed by many straps, and stay under 0.5%.
+
+The release keeps its floorplan and gives the block buffers a grid of their
+own (``flow/lp/pdn.tcl``). An M8 strap, 0.288 um wide, lies over each M4
+supply line of its net, and a stack joins the two at the line's middle,
+with six cuts on V4, V6 and V7 and one on V5. The stack's M5 and M7 pads
+run across their layers' direction, so their length is bounded. Eight cuts
+gave an M7 pad of 0.83 um, over the 640 nm limit, and five gave an M5 pad
+of 0.480 um, an even multiple of the layer's minimum width, which the rules
+forbid. Each strap meets the M9 straps that cross the macro with 18 cuts.
+The path from the middle of a line is then the stack (about 17 ohm), 1.9 um
+of M8 (2.6 ohm) and the M9 via, about 20 ohm in all, or 2.0% at 0.73 mA.
+The new shapes are M8 straps and via stacks, so signals keep M1 to M7 and
+the abstract keeps its M9 pins. The stacks block about seven M5 and M7
+tracks across the middle of each block buffer.

@@ -49,18 +49,18 @@ seaward_me_1600,timed_endpoints,90039
 seaward_me_1600,wire_length_um,889288
 seaward_me_lp,bench_array_rows,16
 seaward_me_lp,bench_cycles_per_ref,256
-seaward_me_lp,cell_area_um2,13577.6
+seaward_me_lp,cell_area_um2,13546.4
 seaward_me_lp,core_area_um2,37759.2
 seaward_me_lp,cycles_per_ref_at_16_rows,256
 seaward_me_lp,die_area_um2,39481.8
 seaward_me_lp,excepted_endpoints,2484
 seaward_me_lp,exceptions,11
-seaward_me_lp,hold_slack_ns,0.011252
-seaward_me_lp,logic_power_mw,60.3041
+seaward_me_lp,hold_slack_ns,0.008968
+seaward_me_lp,logic_power_mw,60.4666
 seaward_me_lp,max_delays_ns,0.667
 seaward_me_lp,period_ns,0.667
-seaward_me_lp,power_mw,136.08
-seaward_me_lp,setup_slack_ns,0.033335
+seaward_me_lp,power_mw,136.236
+seaward_me_lp,setup_slack_ns,0.031767
 seaward_me_lp,synth_cells,61871
 seaward_me_lp,timed_endpoints,91197
-seaward_me_lp,wire_length_um,824252
+seaward_me_lp,wire_length_um,828802
