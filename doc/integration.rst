@@ -353,31 +353,36 @@ pins, their order and shapes and the supply pins are the same, and sign-off
 holds the ports, pins, pin order and outline to the 1.0 final layout. The
 macros stand in new places under the same abstract. The register map, the
 interfaces, their port budgets and the resets are those of release 1.1.
-The figures below come from the recorded sign-off on 9617024.
+The figures below come from the recorded sign-off on d7230d6.
 
 - Views. The LEF is ``views/seaward_me_1.1.lef``, byte for byte. The timing
   models are ``views/seaward_me_lp_slow.lib`` and
   ``views/seaward_me_lp_fast.lib``, each written in a session with that
   corner alone.
-- Power. On the workload at TT the block takes 136.1 mW, against 143.4 mW
-  for release 1.1. The standard cells take 60.30 mW of it, against
-  67.61 mW, and the clock network 9.58 mW against 10.15 mW. The macros'
-  figure (75.8 mW, of which 26 mW are their stated power) is an estimate
-  on their models.
-- IR drop. The block-buffer macro ``u_rf_right`` reads 3.43% on VDD and
-  3.16% on VSS at its stated 1 mW, over the 3% limit. This is open. The
-  chip's grid above the block does not change it, because the drop lies
-  between the block's M9 straps and the macro.
+- Power at 667 ps. On the workload at TT the block takes 136.2 mW,
+  against 143.4 mW for release 1.1. The standard cells take 60.47 mW of it,
+  against 67.61 mW, and the clock network 9.57 mW against 10.15 mW. The
+  macros' 75.8 mW, of which 26 mW are their stated power, is an estimate
+  on their models. Leakage at TT is 1.43 mW, as in release 1.1.
+- Supply grid. The M9 supply pins are unchanged. Over the two block-buffer
+  macros the block now has M8 straps of its own, one over each M4 supply
+  line of the macro, with via stacks at the lines' middles. These lie
+  inside the outline and under the chip's M9 grid, and change nothing at
+  the block's edge. The static IR drop is 2.10% on VDD and 1.93% on VSS at
+  ``u_rf_right``, within 0.41% at the window macros and 1.25% at the
+  standard cells, with ideal supplies on the M9 pins. The chip's own grid
+  above the block adds to this.
 - Clocks. 14,075 of the 21,471 flip-flops take their clock through one of
-  632 gates (release 1.1: 11,908 through 46). The mean arrival of
-  ``core_clk`` at the port registers is 253 ps at SS and 149 ps at FF
-  (release 1.1: 270 ps at SS), and those registers lie within 13.3 ps of
-  it at SS.
+  632 gates (release 1.1: 11,908 through 46). The mean insertion delay of
+  ``core_clk`` at the port registers is 253.6 ps at SS and 147.9 ps at FF
+  (release 1.1: 270 ps at SS), and those registers lie within 16.0 ps of
+  it at SS. ``apb_clk`` arrives at 102.3 ps at SS and 60.7 ps at FF.
 - Scan. The chains keep their ports, count and balance (15 of 1,387 or
   1,388 flip-flops on ``core_clk`` and one of 652 on ``apb_clk``), but they
   are ordered by clock net after the tree, so their contents differ from
   1.1's, and pattern generation must use release 1.3's netlist. The
   inferred clock gates pass the clock in shift, as every gate of the RTL
   does.
-- Timing margin. Setup closes with +33.3 ps at SS in func (``wreq_addr``
-  from the fetch unit), and hold with +11.3 ps at FF on an APB input.
+- Timing margin. Setup closes with +31.8 ps at SS in func (``res_data``
+  from the result unit's read tag), and hold with +9.0 ps at FF on a
+  ``blk_data`` input.

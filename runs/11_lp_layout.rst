@@ -150,19 +150,27 @@ array's share is from the floorplan check on each placement.
 Register activity
 -----------------
 
-``scripts/register_activity.py`` read a dump of the steady part of the
-workload (69,632 ``core_clk`` cycles, blocks 32 to 95) of the patched 1.1
-RTL, taken in Verilator with the dump scoped to the design. The dump came
-from a copy of the bench in which the clock and watchdog tasks start from
-their own initial blocks, because the simulator stopped with an internal
-error on the ``fork`` that starts them while tracing. That copy and its
-dump are not in the repository. Per register word, 12,784 of 21,471 bits
-(59.5%) load a new value in fewer than half of their cycles. Every array
-register that feeds the absolute differences loads on nearly every cycle
-(``win_q``, ``ad_q``, ``quad_q``, ``local_q``, ``partial_q`` at 0.999 to
-1.0); the block registers ``cur_q`` load in 0.2% of cycles and are gated
-since release 1.0. The gated registers of the power patch load in 0.5%
-(``seed_q``, ``centre_x_q``) to 10% (the seeds' differences) of cycles.
+``make lp-activity`` rebuilds these figures under ``build/activity``. It
+derives a tracing copy of the bench of the patched 1.1 RTL
+(``build/eco/src``), in which the clock and watchdog tasks start from their
+own initial blocks because Verilator stops with an internal error on the
+``fork`` that starts them while tracing. The copy traces the design alone
+and dumps the 69,632 ``core_clk`` edges of blocks 32 to 95 of the workload,
+and ``scripts/register_activity.py`` reads the dump with the 1.1 netlist.
+Per register word, 12,784 of 21,471 bits (59.5%) load a new value in fewer
+than half of their cycles. Every array register that feeds the absolute
+differences loads on nearly every cycle (``win_q``, ``ad_q``, ``quad_q``,
+``local_q``, ``partial_q`` at 0.999 to 1.0). The block registers ``cur_q``
+load in 0.18% of cycles and are gated since release 1.0, and the registers
+that the power patch gates load in 0.55% (``seed_q``) and 0.48%
+(``centre_x_q``). The seeds' differences and sums (``u_seed.ad_q``,
+``neg_q``, ``quad_q``) load in 21.7 to 21.9% of cycles on the 1.1 RTL and
+in 8.8% on the 1.3 RTL, where the power patch gates them. This record
+first gave them as 10%, from a dump that was not kept.
+
+A clean clone gave the same table byte for byte. The first dump was scoped
+with ``$dumpvars``, which in this Verilator writes a corrupt VCD (34 edges
+lost), and the reader now fails on such a line. The totals did not change.
 
 IR drop
 -------
@@ -174,15 +182,16 @@ The recorded sign-off on 9617024 passed every check but the IR drop::
          fail drop/VSS: 3.1607 % (at most 3), 22.1 mV at u_block.u_rf_right.u_macro (78.052, 23.808)
 
 Every standard cell stays within 0.9%; only the two block-buffer macros
-under the channel drop more (``u_rf_left`` 2.1%). Each takes its stated
-1 mW at its centre from the M4 lines of its supply pins, and under the
-channel only one VDD strap crosses ``u_rf_right``, 3.5 um from its centre.
+under the channel drop more (``u_rf_left`` 2.1%). Each takes its current at
+its centre from the M4 lines of its supply pins, and under the channel
+only one VDD strap crosses ``u_rf_right``, 1.9 um from its centre.
 Moved east onto the straps' phase of release 1.0's block buffers, both
 passed, but the layout read 61.036 mW, over the goal, because the tree and
 hold repair came out differently. The release keeps the layout that meets
-the power goal and lists the IR drop in ``signoff/pending``. The macros'
-power is the configuration's stated figure, so the drop at them is an
-estimate.
+the power goal and lists the IR drop in ``signoff/pending``. The run
+record "Supply grid at the block buffers" gives the macro's power in the
+analysis (9.2 mW, not the stated 1 mW alone) and the grid that fixed the
+drop.
 
 Not checked
 -----------

@@ -172,6 +172,24 @@ figure.
      - 0
      - 0
      - 26,625
+   * - :doc:`12_lp_grid` (grids 1 and 2, release 1.3)
+     - 55c236d, 2802f6a
+     - sign-off
+     - --
+     - --
+     - --
+     - 0
+     - M7.W.2, M5.W.3
+     - --
+   * - :doc:`12_lp_grid` (grid 3, signed off, release 1.3)
+     - d7230d6
+     - sign-off
+     - --
+     - --
+     - +13.6 (FF, extracted)
+     - 0
+     - 0
+     - 26,593
 
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the
