@@ -27,71 +27,77 @@ figures the release run on e71a325 repeated (`runs/08_functional_eco.rst`).
 Release 1.2, the 1.6 GHz grade: the recorded run of
 `signoff/seaward_me_1600.toml` on 22dd892 and the release run on 85a41b5
 (`runs/10_grade_layout.rst`). Release 1.3, the low-power release: the
-recorded run of `signoff/seaward_me_lp.toml` on 9617024 (`runs/11_lp_layout.rst`).
+recorded run of `signoff/seaward_me_lp.toml` on d7230d6 and the release run
+on 20031e0 (`runs/11_lp_layout.rst`, `runs/12_lp_grid.rst`).
 `runs/signoff.csv` holds the recorded figures of all four.
 
 | target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) |
 |---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +33.3 ps (TT +123.9, FF +161.1) |
-| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +461.1 ps |
-| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +11.3 ps at FF (TT +19.9, SS +32.5) |
-| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +77.5 ps (own check) |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +31.8 ps (TT +143.0, FF +176.5) |
+| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +463.1 ps |
+| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +9.0 ps at FF (TT +14.6, SS +26.2) |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +64.7 ps (own check) |
 | throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 |
-| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | **VDD 3.43%, VSS 3.16% at a block buffer: open** |
-| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.1 mW at 667 ps; standard cells 60.30 mW (goal 60.8; 1.1: 67.61) |
+| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | VDD 2.10%, VSS 1.93% at a block buffer |
+| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.2 mW at 667 ps; standard cells 60.47 mW (goal 60.8; 1.1: 67.61) |
 | die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same |
 | drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off |
-| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 4.7% of 76,339 |
-| utilization | 62% start | 72.2% | -- | 72.8% | 70.5% |
+| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 5.4% of 76,373 |
+| utilization | 62% start | 72.2% | -- | 72.8% | 70.4% |
 | scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net |
 | synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) |
 | routing, DRC, LVS | no violation | pass | pass | pass | pass |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
 | ECO goals | added <= 600, moved 0, rerouted <= 3,000 | -- | 556, 0, 2,654 | -- | -- |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | FAIL on the IR drop alone, 30 passed (release), IR on the pending list |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) |
 
-Closed: releases 1.0 to 1.2 are signed off (SIGNOFF PASS, with the record
+Closed: releases 1.0 to 1.3 are signed off (SIGNOFF PASS, with the record
 compared) and the project's own checks (scan shift through every chain,
 the four-state reset, Vt mix, utilization, port-register clocks and
-`running_best`) pass on all three layouts. `signoff/pending` holds one
-row, release 1.3's IR drop. CI
-(`make ci`) passed 22 of 22 steps on a clean clone of 85a41b5 with an empty
-home folder, in 27.5 minutes beside a sign-off run, and rebuilt both
-layouts with the same final DEF as the signed-off ones; on a clean clone of
-306ba82, with the fence self-test added, it passed 23 of 23 in 29 minutes.
-The whole sign-off of release 1.0 on 9242df8, whose 1.0 inputs are those
-of 306ba82, passed again (30 passed, the record compared 18 of 18 with
-equal figures), and so did that of release 1.1 on ab87203 (31 passed,
-record 18 of 18).
+`running_best`) pass on all four layouts. `signoff/pending` is empty.
+In a clean checkout of 20031e0, `make signoff-1.2` rebuilt releases 1.0 to
+1.2 and signed each off (SIGNOFF PASS each: 1.0 with 29 passed, 1.1 and 1.2
+with 30, each record 18 of 18 compared), with the own checks at 6 of 6 on
+each layout. In the same checkout, release 1.3's views and design were
+built and its configuration was run with `--release` in place of the plain
+run of `make signoff-1.3`, and `make lp-checks` passed 6 of 6. The lock
+check is not applicable in a checkout outside the project's home, so it is
+not counted there.
 
-Release 1.3 meets its power goal: 60.30 mW of standard-cell power on the
-workload at TT against 60.8 mW, from release 1.1's 67.61 mW. Its recorded
-sign-off on 9617024 passed 29 checks and failed one, the IR drop, which
-stands in `signoff/pending` (below). The release run on 4a0849b passed 30
-checks, compared the record 19 of 19, and failed the IR drop again, so
-release 1.3 is not signed off. Its own checks (`make lp-checks`) pass 6 of
-6. CI (`make ci`) passed 32 of 32 steps on a clean clone of 4a0849b with an
-empty home folder in 26.8 minutes, beside the release run, and rebuilt the
-final DEFs of 1.0, 1.2 and 1.3 byte for byte (1.0 0584ae26..., 1.2
-25d1acb3..., 1.3 f64f16c5...).
+Release 1.3 meets its power goal and the IR drop limit. Its first layout
+(4a0849b) read 3.43% of IR drop at the block buffer `u_rf_right`, because
+only one M9 strap of each net crosses it under the channel. The release now
+keeps that floorplan and gives the block buffers a supply grid of their
+own, an M8 strap over each of their M4 supply lines with a via stack at the
+line's middle (`flow/lp/pdn.tcl`). The drop is 2.10% on VDD and 1.93% on
+VSS, and the standard cells take 60.47 mW on the workload at TT against the
+goal of 60.8 mW (release 1.1: 67.61 mW). The recorded sign-off on d7230d6
+passed 30 checks (SIGNOFF PASS), and the release run on 20031e0, in a clean
+checkout, passed 30 and compared the record 19 of 19 (SIGNOFF PASS).
+Outside the project's home that run has no lock to compare, so the lock
+check stood as not applicable there; the record run compared it (3 of 3).
+Its own checks (`make lp-checks`) pass 6 of 6. CI (`make ci`) passed 32 of
+32 steps on a clean clone of 20031e0 with an empty home folder in 26.5
+minutes, beside the release run, and rebuilt the final DEFs of 1.0, 1.2 and
+1.3 byte for byte (1.0 0584ae26..., 1.2 25d1acb3..., 1.3 4f01ed0b..., the
+signed-off layout).
 
 Open:
 
-- **Release 1.3's IR drop.** The block-buffer macro `u_rf_right` reads
-  3.43% on VDD and 3.16% on VSS against 3%, at its stated 1 mW, because
-  only one VDD strap crosses it where it now stands under the channel.
-  Every standard cell stays within 0.9%. A layout with both block buffers
-  on release 1.0's strap phase passed the IR check but read 61.04 mW, over
-  the power goal, so the release keeps the layout that meets the goal and
-  its verdict is SIGNOFF OPEN (`runs/11_lp_layout.rst`).
-- **Release 1.3's power margin** is 0.5 mW, while the clock tree's power
-  moved by up to 1.4 mW between layouts of nearly equal netlists. The
-  macros' clock gating would save about 48 mW by the models alone, outside
-  the goal, and was not done.
+- **Release 1.3's power margin** is 0.33 mW, short of the 1.4 mW that we
+  aimed for. The tree's leaf bound caused the largest swing between
+  layouts of one netlist (1.8 mW) and is now set against it, but the
+  spread is not gone. The next lever is the 1,363 flip-flops with an
+  enable that stay ungated (1.50 mW), 1,012 of them behind a synchronous
+  clear (`runs/12_lp_grid.rst`). The macros' clock gating would save about
+  48 mW by the models alone, outside the goal, and was not done.
 - Mutants 94, 96 and 101 of the control draw survive and change nothing at
   the ports, and 1, 4, 5 and 25 of the main draw survive (25 is numbered
   26 in the draw of the patched copy), each with its reason in the
-  verification notes.
+  verification notes. Release 1.3's draw has one more control survivor,
+  102, a copy of a load condition that the power patch made, which no
+  input can observe because reference 6 is always a block's last seed
+  (verification notes, "Mutant 102 of release 1.3").
 - The saturation of SEARCHED is seen only in the `searched` run of
   `tb/run_bench.sh`, which forces the counter from a wrapper, not in
   sign-off's bench.
@@ -123,8 +129,8 @@ Open:
 |---|---|---|---|
 | 1.0 | ee87184 | `signoff run --release` on 5477558: SIGNOFF PASS, 30 passed, record 18 of 18 compared; commits up to ee87184 change documents only | the block as described above, views `views/seaward_me*` |
 | 1.1 | e71a325 | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
-| 1.3 | 4a0849b | `signoff run signoff/seaward_me_lp.toml --record` on 9617024: 29 passed, IR drop failed; `--release` on 4a0849b: 30 passed, record 19 of 19 compared, IR drop failed (shown as open from `signoff/pending`), so SIGNOFF FAIL: not signed off; later commits change documents only | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
+| 1.3 | 20031e0 | `signoff run signoff/seaward_me_lp.toml --release` on 20031e0, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; later commits change documents only; the first layout, on 4a0849b, failed the IR drop (`--release`: 30 passed, record 19 of 19, SIGNOFF FAIL) and was not released | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
@@ -149,8 +155,9 @@ out by the flow in `flow/lp` with release 1.0's constraints. The west
 window column stands 22 um further west and the block buffers under the
 channel, so that the array stands whole in the channel (97.5% of its
 flip-flops at placement); the scan chains are ordered by clock net after
-the tree; the tree's leaves come from the register clusters. Hold buffers
-fell from 10,356 to 5,433. The specification's section "The low-power
+the tree; the tree's leaves come from the register clusters; the block
+buffers have a supply grid of their own. Hold buffers fell from 10,356 to
+5,359. The specification's section "The low-power
 release" gives the plan and the review; its unit picture is
 `runs/units_lp.png`.
 
