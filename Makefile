@@ -105,3 +105,4 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/1600/grade.mk
 include flow/lp/lp.mk
+include flow/spares/spares.mk
