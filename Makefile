@@ -106,3 +106,4 @@ include eco/eco.mk
 include flow/1600/grade.mk
 include flow/lp/lp.mk
 include flow/spares/spares.mk
+include flow/refused/refused.mk

@@ -14,12 +14,14 @@ classes = [
     ("registers and configuration", ["u_regs", "u_config"], "#edc948"),
     ("block and window control", ["u_block", "u_window"], "#b07aa1"),
     ("other (resets, clock, taps)", [], "#b4b4b4"),
+    ("spare cells and their ties", ["spare"], "#ff00ff"),
 ]
-other_class = len(classes) - 1
+other_class = 7
 macro_colour = "#202020"
 pin_colour = "#000000"
 pin_length = 3.0         # um, drawn outward from the die edge
 pin_thickness = 0.3      # um, so that single pins still show at this scale
+spare_margin = 1.0       # um around each spare cell, so that the islands show
 
 
 def read_shapes(path):
@@ -84,7 +86,11 @@ def main():
     areas = collections.Counter()
     for unit, box in cells:
         index = class_of.get(unit, other_class)
-        add(class_layers[index], box)
+        if unit == "spare":
+            add(class_layers[index], (box[0] - spare_margin, box[1] - spare_margin,
+                                      box[2] + spare_margin, box[3] + spare_margin))
+        else:
+            add(class_layers[index], box)
         counts[index] += 1
         areas[index] += (box[2] - box[0]) * (box[3] - box[1])
     for _, box in macros:

@@ -135,7 +135,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name -
-  if {[dict exists $unit $inst]} {
+  if {[string match spare_* [$inst getName]]} {
+    set name spare
+  } elseif {[dict exists $unit $inst]} {
     set name [dict get $unit $inst]
   }
   puts $shapes "cell $name [box [$inst getBBox]]"

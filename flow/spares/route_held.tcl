@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set input_def [setting HELD_INPUT $layout_dir/spares_placed.def]
 set nets_file [setting HELD_NETS $layout_dir/spares_nets.txt]
 set output_def [setting HELD_OUTPUT $layout_dir/spares_scratch.def]
+set destroy_file [setting HELD_DESTROY ""]
 foreach lef $lef_files {
   read_lef $lef
 }
@@ -24,6 +25,22 @@ foreach name [split [string trim [read $stream]] \n] {
   dict set routed_nets $name 1
 }
 close $stream
+
+# Listed nets that lost a pin lose their wire too, and are routed anew.
+# The others keep it, and the router extends it to their new pins.
+if {$destroy_file ne ""} {
+  set stream [open $destroy_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    if {![dict exists $routed_nets $name]} {
+      error "held route: $name is to be routed anew but is not listed"
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $stream
+}
 
 # HELD WIRES
 set held 0

@@ -85,3 +85,14 @@ spares-checks: $(SPARES_LAYOUT)/final.odb
 # SIGN-OFF
 spares-signoff: $(SPARES_LAYOUT)/final.odb $(LP_DESIGN)
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARES_BUILD)/signoff/$(TOP)_$(SPARES)
+
+# PICTURE
+# The spare islands over the units.
+spares-picture: $(SPARES_BUILD)/pictures/units.png
+
+$(SPARES_BUILD)/pictures/units.png: $(SPARES_LAYOUT)/final.odb flow/settings.tcl flow/unit_picture.tcl flow/unit_picture.py
+	@mkdir -p $(@D)
+	@$(spares_env) DEF=$(SPARES_LAYOUT)/final.def IMAGE=$@ \
+	  $(OPENROAD) -no_init -exit flow/unit_picture.tcl > $(@D)/units.log 2>&1 \
+	  || { tail -n 20 $(@D)/units.log; exit 1; }
+	@sed -n '/^units:/,$$p' $(@D)/units.log

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# DESIGN
+read_corner_libraries
+read_db $layout_dir/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/final.spef
+}
+
+# PATHS THROUGH THE CHANGE
+# The worst setup and hold paths that pass a net of the change, at each
+# corner, and the worst that end at its register.
+set nets [get_nets $eco_net_prefix*]
+set report $layout_dir/paths.rpt
+close [open $report w]
+foreach corner $corners {
+  foreach side {max min} {
+    set paths [find_timing_paths -through $nets -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "paths: no $side path through the change at $corner"
+    }
+    set path [lindex $paths 0]
+    puts [format "paths: %s %s worst slack %.1f ps, from %s to %s" $corner \
+      [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -through $nets -scenes $corner -path_delay $side -format full_clock_expanded >> $report
+  }
+}
