@@ -1337,3 +1337,102 @@ of M8 (2.6 ohm) and the M9 via, about 20 ohm in all, or 2.0% at 0.73 mA.
 The new shapes are M8 straps and via stacks, so signals keep M1 to M7 and
 the abstract keeps its M9 pins. The stacks block about seven M5 and M7
 tracks across the middle of each block buffer.
+
+Spare cells and metal-only changes
+----------------------------------
+
+A change after tape-out must be made in the metal masks alone, so the block
+carries spare cells from the spare-cell base on (``flow/spares``). The base
+is release 1.3's routed layout with spare islands added in its free sites.
+No cell of release 1.3 moves, its clock tree and signal wires stay, and only
+fill gives way to the spares.
+
+Mix
+~~~
+
+Each island holds 24 cells:
+
+============================== ===== ==================================================
+cell                           count use
+============================== ===== ==================================================
+SDFHx1                         1     a register, the design's own scan flip-flop
+ICGx1                          1     a clock gate, as synthesis infers them
+INVx2, BUFx2                   2, 3  polarity, fan-out and hold delay
+NAND2x1, NOR2x1                2, 2  general logic
+AND2x2, OR2x2                  1, 1  general logic
+AOI21x1, OAI21x1, AOI22x1      1     each, for set and clear terms
+AO21x1, AO22x1                 1     each; AO22 with a spare inverter on the select
+                                     serves as a two-input multiplexer, which the kit
+                                     lacks
+XOR2x1, XNOR2x1                1     each, for compares and toggles
+TIELOx1                        3     ties every input of the island low
+TIEHIx1                        1     left open, for a change that needs a constant 1
+============================== ===== ==================================================
+
+The mix covers a small register with its next-state logic. The change of
+release 1.4, one register with a set and three clears and two read-data
+terms, took 14 spares of two islands.
+
+Places
+~~~~~~
+
+The islands are placed so that every row site lies within 25 um of the
+middle of an island, measured in a straight line, which keeps each wire of
+a later change short at 667 ps. ``scripts/spare_plan.py`` first places
+islands among the APB register file, which sits along the south edge east
+of the channel and is where register-map changes land, until every
+register of ``u_regs`` lies within 15 um of one. It then covers the other
+rows from a 4 um grid of points, each next island at the point that brings
+the most sites within 23 um. The islands' middles fall up to 2 um from
+their points, which the 2 um between 23 and 25 allows for. The plan gives
+40 islands, 8 of them among the APB registers, with 960 cells, 1.26% of
+the 76,373 cells of release 1.3.
+
+A spare goes only where no M1 or M2 signal wire crosses its footprint or
+passes within a site (54 nm) of it. Its pins can then be reached later
+without moving a wire of the base, and the base's own tie nets route with
+every other wire held.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a spare goes to a low tie of its own island, at most 16
+pins on one tie and each within 12 um of it, and every output stays open.
+The flip-flop's clock, data, scan input and scan enable and the clock gate's
+clock, enable and test enable are tied low, so the spares draw only leakage
+and the spare flip-flops stand on no scan chain. Sign-off's frozen check
+lists the 40 spare flip-flops and 40 clock gates as new cells of the clock
+tree (``signoff/seaward_me_lp_spares.except.toml``), which they are not,
+since their clock pins are tied.
+
+Mapping a change
+~~~~~~~~~~~~~~~~
+
+A change is made in these steps:
+
+#. The RTL change is a patch after the earlier ones, with its bench cases,
+   tests and interface tables (``eco/refused.patch`` for release 1.4). Its
+   synthesis is the reference of the equivalence checks, and the layout
+   takes none of its cells.
+#. The change names the functions of the base that it reads, in terms of
+   ports and register outputs (``flow/refused/change.py``).
+   ``scripts/eco_map.py`` finds the nets of the base's final netlist that
+   carry each one, by random simulation of that netlist with patterns that
+   favour the register addresses. A function with no net must be built from
+   spares too.
+#. The new logic is mapped by hand onto the spare mix, as gates in the same
+   file, and ``scripts/eco_map.py`` simulates the mapped gates with the
+   cells' own functions and compares each new next state with the one that
+   the change expects.
+#. The layout stage (``flow/refused/eco.tcl``) takes the unused spares
+   nearest the register file, reconnects their pins and the base pins that
+   the change cuts, and puts a new register into the scan chain of its
+   clock after the flip-flop nearest to it.
+#. The nets of the change are routed in a scratch session that holds every
+   other wire (``flow/spares/route_held.tcl``) and spliced into the DEF.
+   A net that loses a pin is routed anew, and one that only gains pins keeps
+   its wire.
+#. Sign-off's frozen check keeps the base layers, pins and outline, and a
+   comparison of the two GDS files lists the layers that changed
+   (``scripts/compare_masks.py``). Hold is repaired only with spare
+   buffers.

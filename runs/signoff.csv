@@ -64,3 +64,20 @@ seaward_me_lp,setup_slack_ns,0.031767
 seaward_me_lp,synth_cells,61871
 seaward_me_lp,timed_endpoints,91197
 seaward_me_lp,wire_length_um,828802
+seaward_me_lp_spares,bench_array_rows,16
+seaward_me_lp_spares,bench_cycles_per_ref,256
+seaward_me_lp_spares,cell_area_um2,13650.8
+seaward_me_lp_spares,core_area_um2,37759.2
+seaward_me_lp_spares,cycles_per_ref_at_16_rows,256
+seaward_me_lp_spares,die_area_um2,39481.8
+seaward_me_lp_spares,excepted_endpoints,2484
+seaward_me_lp_spares,exceptions,11
+seaward_me_lp_spares,hold_slack_ns,0.008104
+seaward_me_lp_spares,logic_power_mw,60.4708
+seaward_me_lp_spares,max_delays_ns,0.667
+seaward_me_lp_spares,period_ns,0.667
+seaward_me_lp_spares,power_mw,136.24
+seaward_me_lp_spares,setup_slack_ns,0.031597
+seaward_me_lp_spares,synth_cells,61871
+seaward_me_lp_spares,timed_endpoints,91197
+seaward_me_lp_spares,wire_length_um,829696
