@@ -3,7 +3,17 @@ source [file join [file dirname [info script]] load_layout.tcl]
 
 # REGISTER SINKS
 # Clock gates and macros are no sinks of the tree, as for the mean that the
-# port budgets count from.
+# port budgets count from. Nor are spare flip-flops and clock gates, whose
+# clock pins a tie cell holds low.
+proc tied {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set macros {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -15,7 +25,7 @@ foreach lib [[ord::get_db] getLibs] {
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]
-  if {[get_property $inst ref_name] in $macros} {
+  if {[get_property $inst ref_name] in $macros || [tied $pin]} {
     continue
   }
   set gate 0

@@ -234,7 +234,7 @@ puts $stream [join $reroute \n]
 close $stream
 set stream [open $layout_dir/eco_mapping.txt w]
 puts $stream "# gate spare cell"
-puts $stream "$register_data [$register getName] $register_master"
+puts $stream "REFUSED [$register getName] $register_master"
 puts $stream [join $mapping \n]
 puts $stream "# scan: [$register getName] after $before_name, ahead of $after_name, chain $clock_chain"
 close $stream
