@@ -86,13 +86,17 @@ check-reset-netlist:
 	@$(check_env) scripts/sim_check.sh reset-netlist $(CHECK_NETLIST) $(CHECK_DIR)/reset_netlist
 
 # An RTL copy in which apb_pslverr keeps its value through reset must fail on apb_pslverr.
+# The register file is the design's own, so that a patched copy is the one changed.
+CHECK_REGS_RTL = $(filter %me_regs.sv,$(RTL_FILES))
+
 check-reset-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest
-	@sed "s/apb_pslverr <= 1'b0;/apb_pslverr <= apb_pslverr;/" rtl/me_regs.sv > $(CHECK_DIR)/selftest/me_regs.sv
+	@test -n "$(CHECK_REGS_RTL)" || { echo "check-reset-selftest: no me_regs.sv among the RTL files"; exit 1; }
+	@sed "s/apb_pslverr <= 1'b0;/apb_pslverr <= apb_pslverr;/" $(CHECK_REGS_RTL) > $(CHECK_DIR)/selftest/me_regs.sv
 	@test $$(grep -c 'apb_pslverr <= apb_pslverr;' $(CHECK_DIR)/selftest/me_regs.sv) -eq 1 \
-	  || { echo "check-reset-selftest: the reset of apb_pslverr was not found in rtl/me_regs.sv"; exit 1; }
+	  || { echo "check-reset-selftest: the reset of apb_pslverr was not found in $(CHECK_REGS_RTL)"; exit 1; }
 	@$(check_env) scripts/sim_check.sh reset-rtl $(CHECK_DIR)/selftest/reset_rtl \
-	  $(patsubst rtl/me_regs.sv,$(CHECK_DIR)/selftest/me_regs.sv,$(RTL_FILES)) \
+	  $(patsubst $(CHECK_REGS_RTL),$(CHECK_DIR)/selftest/me_regs.sv,$(RTL_FILES)) \
 	  > $(CHECK_DIR)/selftest/reset_rtl.log 2>&1; \
 	$(call expect_failure,$(CHECK_DIR)/selftest/reset_rtl.log,check-reset,^FAIL reset_x apb_pslverr:)
 
@@ -132,9 +136,12 @@ check-port-clock:
 	@grep -E '^(design|parasitics|pin registers):' $(CHECK_DIR)/port_clock.log
 
 # A copy of the database whose res_valid flip-flop is clocked straight from the port must fail on core_clk.
+# Synthesis of the clock-gated releases names that flip-flop otherwise.
+CHECK_PORT_CLOCK_REGISTER ?= u_result.res_valid_q$$_DFF_P_
+
 check-port-clock-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest
-	@$(check_env) OUTPUT=$(CHECK_DIR)/selftest/unclocked.odb REGISTER='u_result.res_valid_q$$_DFF_P_' \
+	@$(check_env) OUTPUT=$(CHECK_DIR)/selftest/unclocked.odb REGISTER='$(CHECK_PORT_CLOCK_REGISTER)' \
 	  $(check_timing) scripts/unclock_register.tcl > $(CHECK_DIR)/selftest/unclock.log 2>&1 \
 	  || { echo "check-port-clock-selftest: no bad database, log in $(CHECK_DIR)/selftest/unclock.log"; exit 1; }
 	@$(check_env) CHECK_DESIGN=$(CHECK_DIR)/selftest/unclocked.odb $(check_timing) scripts/port_clock.tcl \
