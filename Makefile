@@ -65,8 +65,8 @@ signoff-function:
 # the low-power release: the same, from its clock-gated synthesis.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)-searched.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-spares signoff-1.4
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-spares signoff-1.4
 
 signoff-1.0:
 	$(MAKE) eco views
@@ -87,6 +87,21 @@ signoff-1.3: signoff-1.2
 	$(MAKE) lp-views $(LP_DESIGN)
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff/$(TOP)_$(LP)
 	$(MAKE) lp-checks
+
+# The spare-cell base: release 1.3's layout with spare islands, its own
+# configuration's run, the check that no wire of 1.3 moved and the own
+# checks. Release 1.4: the metal-only change on the base, its views, the
+# release run of its configuration, the own checks and the comparison of
+# the masks. Each builds what it reads, so either can also run alone.
+signoff-spares:
+	$(MAKE) spares-layout $(LP_DESIGN)
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARES_BUILD)/signoff/$(TOP)_$(SPARES)
+	$(MAKE) spares-routes spares-checks
+
+signoff-1.4:
+	$(MAKE) refused-views $(REFUSED_DESIGN)
+	signoff run $(REFUSED_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(REFUSED_BUILD)/signoff/$(TOP)_$(REFUSED)
+	$(MAKE) refused-checks refused-masks
 
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
