@@ -160,8 +160,11 @@ foreach name [lsort $spare_names] {
 close $stream
 
 # REPORTS
+# The stage places and ties only, and times nothing: finish extracts and
+# times the routed result.
 set seconds [expr {[clock seconds] - $start}]
-write_stage_report spares [list \
-  "spares time: $seconds s, from [file tail $spare_start]" \
-  "spare cells: [llength $spare_cells], tie nets: [llength $spare_tie_nets], fill removed: [llength $spare_removed_fill]" \
-  ]
+set stream [open $layout_dir/spares.rpt w]
+puts $stream "spares time: $seconds s, from [file tail $spare_start]"
+puts $stream "spare cells: [llength $spare_cells], tie nets: [llength $spare_tie_nets], fill removed: [llength $spare_removed_fill]"
+puts $stream ""
+close $stream
