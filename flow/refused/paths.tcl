@@ -11,9 +11,17 @@ foreach corner $corners {
 }
 
 # PATHS THROUGH THE CHANGE
-# The worst setup and hold paths that pass a net of the change, at each
-# corner, and the worst that end at its register.
-set nets [get_nets $eco_net_prefix*]
+# The worst setup and hold paths that pass a pin of a spare that the change
+# took, at each corner, so the paths into REFUSED's scan input count too.
+set names {}
+set stream [open $layout_dir/eco_mapping.txt]
+foreach line [split [read $stream] \n] {
+  if {[llength $line] == 3 && ![string match #* $line]} {
+    lappend names [lindex $line 1]
+  }
+}
+close $stream
+set nets [get_pins -of_objects [get_cells $names]]
 set report $layout_dir/paths.rpt
 close [open $report w]
 foreach corner $corners {
