@@ -386,3 +386,48 @@ The figures below come from the recorded sign-off on d7230d6.
 - Timing margin. Setup closes with +31.8 ps at SS in func (``res_data``
   from the result unit's read tag), and hold with +9.0 ps at FF on a
   ``blk_data`` input.
+
+Release 1.4: STATUS.REFUSED and REVISION
+----------------------------------------
+
+Release 1.4 is release 1.3 with two register fields, made in the metal
+masks alone on the spare-cell base. The base is release 1.3's layout with
+960 spare cells in 40 islands in its free sites, and changes nothing that
+the chip sees. Release 1.4 reconnects 14 of those spares, so its base
+layers (every cell and its place, fill included) are the base's. It drops
+into the place of release 1.1 and 1.3 like 1.3 does. The figures below
+come from the recorded sign-off on efa18ec.
+
+- Register map. STATUS bit 4 is REFUSED (R/W1C). It is set when a START is
+  refused with ``apb_pslverr``, while BUSY or CORE_RESET reads 1, and it is
+  cleared by writing 1 to it, by an accepted START and by the APB reset.
+  Firmware that polls STATUS sees a refused START afterwards, where before
+  only the refused transfer's ``apb_pslverr`` showed it.
+- REVISION. PARAMS bits 15:8 read 1 in release 1.4, and 0 in releases 1.0
+  to 1.3, where they are unused. Bits 4:0 still read ARRAY_ROWS, and a
+  write to PARAMS is still ignored without an error, so firmware can read
+  PARAMS in every release and tell 1.4 from the others.
+- Scan. REFUSED is a scan flip-flop on the ``apb_clk`` chain, which grows
+  to 653 flip-flops (inverting from scan_in[15] to scan_out[15]); the 15
+  ``core_clk`` chains are release 1.3's. Pattern generation must use
+  release 1.4's netlist.
+- Masks. Against the base, only M2 to M6 and V1 to V5 change. M1, the
+  cells' own layers and the fill are the base's.
+- Views. The LEF is ``views/seaward_me_1.1.lef``, byte for byte. The timing
+  models are ``views/seaward_me_lp-refused_slow.lib`` and
+  ``views/seaward_me_lp-refused_fast.lib``.
+- Power and clocks. On the workload at TT the block takes 136.24 mW, and
+  the standard cells 60.472 mW of it, as in release 1.3 (60.467 mW). The
+  spares draw 1.0 uW of leakage, and the 14 in use 0.3 uW more. Leakage at
+  TT is 1.43 mW. The insertion delays are release 1.3's: ``core_clk`` at
+  the port registers 253.6 ps at SS and 147.9 ps at FF, ``apb_clk`` 102.6
+  ps and 60.9 ps. Setup closes with +31.6 ps at SS in func and hold with
+  +8.1 ps at FF.
+- Spare cells for later changes. ``views/seaward_me_lp_spares_cells.txt``
+  lists the 960 spares of the base (instance, cell, place and orientation).
+  Release 1.4 took these 14: ``spare_06_sdfh``, ``spare_06_nand2_0``,
+  ``spare_06_nand2_1``, ``spare_06_nor2_0``, ``spare_06_nor2_1``,
+  ``spare_06_and2``, ``spare_06_or2``, ``spare_06_aoi21``, ``spare_06_ao21``,
+  ``spare_01_nand2_0``, ``spare_01_nand2_1``, ``spare_01_nor2_0``,
+  ``spare_01_or2`` and ``spare_01_ao21``. The specification's section
+  "Spare cells and metal-only changes" describes how a change is mapped.

@@ -190,6 +190,24 @@ figure.
      - 0
      - 0
      - 26,593
+   * - :doc:`13_spares_refused` (spare-cell base, signed off)
+     - fb576fc
+     - sign-off
+     - --
+     - --
+     - +13.6 (FF, extracted)
+     - 0
+     - 0
+     - 26,698
+   * - :doc:`13_spares_refused` (release 1.4, metal only)
+     - efa18ec
+     - sign-off
+     - --
+     - --
+     - +9.0 (FF, extracted)
+     - 0
+     - 0
+     - 26,698
 
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the

@@ -64,6 +64,23 @@ seaward_me_lp,setup_slack_ns,0.031767
 seaward_me_lp,synth_cells,61871
 seaward_me_lp,timed_endpoints,91197
 seaward_me_lp,wire_length_um,828802
+seaward_me_lp-refused,bench_array_rows,16
+seaward_me_lp-refused,bench_cycles_per_ref,256
+seaward_me_lp-refused,cell_area_um2,13650.8
+seaward_me_lp-refused,core_area_um2,37759.2
+seaward_me_lp-refused,cycles_per_ref_at_16_rows,256
+seaward_me_lp-refused,die_area_um2,39481.8
+seaward_me_lp-refused,excepted_endpoints,2484
+seaward_me_lp-refused,exceptions,11
+seaward_me_lp-refused,hold_slack_ns,0.008104
+seaward_me_lp-refused,logic_power_mw,60.4717
+seaward_me_lp-refused,max_delays_ns,0.667
+seaward_me_lp-refused,period_ns,0.667
+seaward_me_lp-refused,power_mw,136.241
+seaward_me_lp-refused,setup_slack_ns,0.031597
+seaward_me_lp-refused,synth_cells,62052
+seaward_me_lp-refused,timed_endpoints,91201
+seaward_me_lp-refused,wire_length_um,830040
 seaward_me_lp_spares,bench_array_rows,16
 seaward_me_lp_spares,bench_cycles_per_ref,256
 seaward_me_lp_spares,cell_area_um2,13650.8

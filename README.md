@@ -28,33 +28,49 @@ Release 1.2, the 1.6 GHz grade: the recorded run of
 `signoff/seaward_me_1600.toml` on 22dd892 and the release run on 85a41b5
 (`runs/10_grade_layout.rst`). Release 1.3, the low-power release: the
 recorded run of `signoff/seaward_me_lp.toml` on d7230d6 and the release run
-on 20031e0 (`runs/11_lp_layout.rst`, `runs/12_lp_grid.rst`).
-`runs/signoff.csv` holds the recorded figures of all four.
+on 20031e0 (`runs/11_lp_layout.rst`, `runs/12_lp_grid.rst`). Release
+1.4, STATUS.REFUSED and REVISION in metal alone: the recorded run of
+`signoff/seaward_me_lp-refused.toml` on efa18ec on the spare-cell base,
+whose own recorded run on fb576fc passed too (`runs/13_spares_refused.rst`).
+`runs/signoff.csv` holds the recorded figures of all six.
 
-| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) |
-|---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +31.8 ps (TT +143.0, FF +176.5) |
-| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +463.1 ps |
-| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +9.0 ps at FF (TT +14.6, SS +26.2) |
-| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +64.7 ps (own check) |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 |
-| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | VDD 2.10%, VSS 1.93% at a block buffer |
-| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.2 mW at 667 ps; standard cells 60.47 mW (goal 60.8; 1.1: 67.61) |
-| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same |
-| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off |
-| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 5.4% of 76,373 |
-| utilization | 62% start | 72.2% | -- | 72.8% | 70.4% |
-| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net |
-| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) |
-| routing, DRC, LVS | no violation | pass | pass | pass | pass |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 |
-| ECO goals | added <= 600, moved 0, rerouted <= 3,000 | -- | 556, 0, 2,654 | -- | -- |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) |
+| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) | 1.4 (REFUSED, metal only) |
+|---|---|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +31.8 ps (TT +143.0, FF +176.5) | +31.6 ps (TT +142.9, FF +175.7) |
+| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +463.1 ps | +424.7 ps |
+| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +9.0 ps at FF (TT +14.6, SS +26.2) | +8.1 ps at FF (TT +14.5, SS +22.8) |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +64.7 ps (own check) | +64.7 ps (own check) |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 | 256.0 |
+| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | VDD 2.10%, VSS 1.93% at a block buffer | VDD 2.10%, VSS 1.93% at a block buffer |
+| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.2 mW at 667 ps; standard cells 60.47 mW (goal 60.8; 1.1: 67.61) | 136.2 mW at 667 ps; standard cells 60.47 mW |
+| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same | the same |
+| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's; base layers frozen against the spare-cell base |
+| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 5.4% of 76,373 | 5.3% of 77,333 (spares included) |
+| utilization | 62% start | 72.2% | -- | 72.8% | 70.4% | 70.7% (spares included) |
+| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net | 15 x 1,387/1,388, 1 x 653 (REFUSED added) |
+| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) | 62,052 (reference only; the layout takes 14 spares) |
+| routing, DRC, LVS | no violation | pass | pass | pass | pass | pass |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| ECO goals | 1.1: added <= 600, moved 0, rerouted <= 3,000; 1.4: no cell added, removed, resized or moved, rerouted <= 46 | -- | 556, 0, 2,654 | -- | -- | added 0, removed 0, resized 0, moved 0, rerouted 38 (at most 46) |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (record) |
 
-Closed: releases 1.0 to 1.3 are signed off (SIGNOFF PASS, with the record
-compared) and the project's own checks (scan shift through every chain,
-the four-state reset, Vt mix, utilization, port-register clocks and
-`running_best`) pass on all four layouts. `signoff/pending` is empty.
+Closed: releases 1.0 to 1.4 and the spare-cell base are signed off
+(SIGNOFF PASS), and the project's own checks (scan shift through every
+chain, the four-state reset, Vt mix, utilization, port-register clocks and
+`running_best`) pass on all six layouts. `signoff/pending` is empty.
+
+Release 1.4 adds STATUS bit 4, REFUSED, and PARAMS bits 15:8, REVISION
+(reads 1), in the metal masks alone. The spare-cell base is release 1.3's
+routed layout with 960 spare cells in 40 islands in its free sites, every
+row site within 23.9 um of an island, with no cell of 1.3 moved and no
+wire of 1.3 rerouted; its recorded sign-off on fb576fc passed 30 checks
+(SIGNOFF PASS) with the power goal (60.471 mW, margin 0.33 mW; the spares
+draw 1.0 uW of leakage). Release 1.4 reconnects 14 spares of two islands
+at the APB registers and reroutes 38 nets with every other wire held.
+Sign-off's frozen check finds the base layers unchanged (no cell added,
+removed, resized or moved), and the project's mask comparison lists only
+M2 to M6 and V1 to V5 as changed. REFUSED joins the `apb_clk` chain, which
+shifts through 653 flip-flops. @CLOSED14@
 In a clean checkout of 20031e0, `make signoff-1.2` rebuilt releases 1.0 to
 1.2 and signed each off (SIGNOFF PASS each: 1.0 with 29 passed, 1.1 and 1.2
 with 30, each record 18 of 18 compared), with the own checks at 6 of 6 on
@@ -84,6 +100,10 @@ signed-off layout).
 
 Open:
 
+- The project's own equivalence proof of the routed 1.4 netlist against
+  the patched RTL ended undecided after 2,308 s. Sign-off's equiv and rtl
+  checks passed on it, and the proof of 1.4's synthesized netlist passes
+  in CI.
 - **Release 1.3's power margin** is 0.33 mW, short of the 1.4 mW that we
   aimed for. The tree's leaf bound caused the largest swing between
   layouts of one netlist (1.8 mW) and is now set against it, but the
@@ -131,6 +151,7 @@ Open:
 | 1.1 | e71a325 | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 | 1.3 | 20031e0 | `signoff run signoff/seaward_me_lp.toml --release` on 20031e0, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; later commits change documents only; the first layout, on 4a0849b, failed the IR drop (`--release`: 30 passed, record 19 of 19, SIGNOFF FAIL) and was not released | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
+| 1.4 | @C14@ | @REL14@ | release 1.3 with STATUS.REFUSED and PARAMS.REVISION, made in metal alone on the spare-cell base (`signoff/seaward_me_lp_spares.toml`, recorded on fb576fc: SIGNOFF PASS, 30 passed); views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp-refused_*.lib` and the spare-cell list `views/seaward_me_lp_spares_cells.txt` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
@@ -161,6 +182,16 @@ buffers have a supply grid of their own. Hold buffers fell from 10,356 to
 release" gives the plan and the review; its unit picture is
 `runs/units_lp.png`.
 
+Release 1.4 is release 1.3's layout with spare cells, changed in metal
+alone. `flow/spares` adds the islands to the 1.3 layout and routes their
+tie nets in a session that holds every other wire; `eco/refused.patch`
+carries the RTL, bench and interface change; `flow/refused/change.py`
+maps it onto spares, and `scripts/eco_map.py` finds the base's nets that
+it reads and checks the mapped gates by simulation. The specification's
+section "Spare cells and metal-only changes" gives the mix, the spacing,
+the tie-offs and the steps of a change, and `runs/units_spares.png` shows
+the islands over the units.
+
 ## Running
 
 The test command, which CI runs:
@@ -180,7 +211,12 @@ sign-off and the floorplan check, runs the flow through the ECO stage,
 holds the routed report to the same bars and proves the routed netlist
 equal to the patched RTL, and it does the same for release 1.3, after
 sign-off's design and bench checks on its patched copy and the proof of
-its clock-gated netlist. It prints one line per step and ends on a count.
+its clock-gated netlist. It then builds the spare-cell base and checks
+that no wire of 1.3 moved, and for release 1.4 runs sign-off's design and
+bench checks on its patched copy, proves its synthesized netlist equal to
+the patched RTL, makes the metal-only change, holds its routed report to
+the same bars and compares the masks with the base's. It prints one line
+per step and ends on a count.
 
 `make signoff` builds and signs off the four releases: for 1.0 everything
 from the RTL to the GDS, the views, the whole sign-off and the project's own
@@ -189,14 +225,21 @@ final database, its views, the whole sign-off of
 `signoff/seaward_me-searched.toml` and the own checks on the ECO layout,
 then for 1.2 the grade's synthesis and layout, its views, the whole
 sign-off of `signoff/seaward_me_1600.toml` and the own checks on its
-layout, then the same for 1.3 with `signoff/seaward_me_lp.toml`.
+layout, then the same for 1.3 with `signoff/seaward_me_lp.toml`, then
+the spare-cell base (`signoff/seaward_me_lp_spares.toml`, the check that
+no wire of 1.3 moved and the own checks), then release 1.4, with the
+release run of `signoff/seaward_me_lp-refused.toml`, the own checks and
+the mask comparison. `make signoff-spares` and `make signoff-1.4` also run
+alone.
 Other targets: `make synth`, `make place`, `make finish`, `make eco`,
 `make views` (and `make update-views` to renew the committed ones),
 `make check-views`, `make checks`, `make picture`, `make edges`,
 `make bench`, `make equivalence`, for 1.1 the `eco-*` targets listed in
 `eco/README.rst`, for the grade the `grade-*` targets of
-`flow/1600/grade.mk`, and for release 1.3 the `lp-*` targets of
-`flow/lp/lp.mk`. A stage reruns when the content of its inputs changes.
+`flow/1600/grade.mk`, for release 1.3 the `lp-*` targets of
+`flow/lp/lp.mk`, for the base the `spares-*` targets of
+`flow/spares/spares.mk` and for release 1.4 the `refused-*` targets of
+`flow/refused/refused.mk`. A stage reruns when the content of its inputs changes.
 
 ## Tools
 
@@ -215,8 +258,8 @@ provides the cells and macro views.
 | `tb/` | the testbench, scan and reset benches, macro and clock-gate models |
 | `model/`, `tests/cases/` | reference model and the generated bench cases |
 | `constraints/` | SDC by mode (`func`, `shift`), and the grade's in `constraints/1600` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600`, release 1.3's in `flow/lp` |
-| `views/` | the committed LEF abstract and the SS and FF timing models |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600`, release 1.3's in `flow/lp`, the spare-cell base's in `flow/spares` and release 1.4's change in `flow/refused` |
+| `views/` | the committed LEF abstracts, the SS and FF timing models and the spare-cell list |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `scripts/` | own checks, reports and the CI steps |
