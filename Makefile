@@ -99,7 +99,7 @@ signoff-spares:
 	$(MAKE) spares-routes spares-checks
 
 signoff-1.4:
-	$(MAKE) refused-views $(REFUSED_DESIGN)
+	$(MAKE) refused-synth refused-views $(REFUSED_DESIGN)
 	signoff run $(REFUSED_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(REFUSED_BUILD)/signoff/$(TOP)_$(REFUSED)
 	$(MAKE) refused-checks refused-masks
 

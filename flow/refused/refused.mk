@@ -161,5 +161,5 @@ refused-equivalence-routed: $(REFUSED_LAYOUT)/final.odb
 	  SYNTH_OPTIONS="$(LP_SYNTH_OPTIONS)" equivalence-routed
 
 # SIGN-OFF
-refused-signoff: $(REFUSED_LAYOUT)/final.odb refused-views $(REFUSED_DESIGN)
+refused-signoff: $(REFUSED_NETLIST) $(REFUSED_LAYOUT)/final.odb refused-views $(REFUSED_DESIGN)
 	signoff run $(REFUSED_CONFIG) -j $(SIGNOFF_JOBS) --out $(REFUSED_BUILD)/signoff/$(TOP)_$(REFUSED)
