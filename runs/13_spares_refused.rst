@@ -184,6 +184,42 @@ mutants (main, control)              26/30, 16/20   26/30, 16/20   26/30, 16/20
 The 14 spares that switch now draw 0.3 uW. The power margin is 0.33 mW,
 as in release 1.3.
 
+The release run
+---------------
+
+In a clean checkout of 726765e, ``make signoff`` rebuilt every layout from
+the committed files and ran the six sign-offs one after the other, each
+followed by the project's own checks: 1.0, 1.1, 1.2 and 1.3, the spare-cell
+base (with the route comparison against release 1.3) and release 1.4 with
+``--release`` (with the mask comparison), in 379 minutes at eight jobs.
+Each ended in SIGNOFF PASS, each record check compared the figures equal
+to the recorded ones, and the own checks passed 6 of 6 on every layout:
+
+::
+
+  SIGNOFF PASS seaward_me: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  SIGNOFF PASS seaward_me-searched: 30 passed; not applicable: lock, antenna, levels, faults
+  SIGNOFF PASS seaward_me_1600: 30 passed; not applicable: lock, antenna, levels, faults
+  SIGNOFF PASS seaward_me_lp: 30 passed; not applicable: lock, antenna, levels, faults
+  SIGNOFF PASS seaward_me_lp_spares: 30 passed; not applicable: lock, antenna, levels, faults
+  SIGNOFF PASS seaward_me_lp-refused: 30 passed; not applicable: lock, antenna, levels, faults
+
+Outside the project's home there is no lock to compare, so the lock check
+stood as not applicable in that checkout. Release 1.4's release run::
+
+  PASS  frozen       5 of 5 items passed, 297 s
+  PASS  slack        39 of 39 items passed, 505 s
+  PASS  bench        16 of 16 items passed, 1691 s
+  PASS  equiv        6 of 6 items passed, 2052 s
+  PASS  power        4 of 4 items passed, 2532 s
+  PASS  rtl          7 of 7 items passed, 2727 s
+  PASS  ir           2 of 2 items passed, 3133 s
+  PASS  drc          3 of 3 items passed, 3135 s
+  PASS  mutants      2 of 2 items passed, 3424 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS seaward_me_lp-refused: 30 passed; not applicable: lock, antenna, levels, faults
+
 Not checked or not met
 ----------------------
 

@@ -31,7 +31,10 @@ recorded run of `signoff/seaward_me_lp.toml` on d7230d6 and the release run
 on 20031e0 (`runs/11_lp_layout.rst`, `runs/12_lp_grid.rst`). Release
 1.4, STATUS.REFUSED and REVISION in metal alone: the recorded run of
 `signoff/seaward_me_lp-refused.toml` on efa18ec on the spare-cell base,
-whose own recorded run on fb576fc passed too (`runs/13_spares_refused.rst`).
+whose own recorded run on fb576fc passed too, and the release run on
+726765e (`runs/13_spares_refused.rst`). In the end-to-end `make signoff`
+on 726765e, each release's record check found its figures equal to the
+recorded ones, so the columns are that run's figures too.
 `runs/signoff.csv` holds the recorded figures of all six.
 
 | target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) | 1.4 (REFUSED, metal only) |
@@ -52,7 +55,7 @@ whose own recorded run on fb576fc passed too (`runs/13_spares_refused.rst`).
 | routing, DRC, LVS | no violation | pass | pass | pass | pass | pass |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 | ECO goals | 1.1: added <= 600, moved 0, rerouted <= 3,000; 1.4: no cell added, removed, resized or moved, rerouted <= 46 | -- | 556, 0, 2,654 | -- | -- | added 0, removed 0, resized 0, moved 0, rerouted 38 (at most 46) |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (record) |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) |
 
 Closed: releases 1.0 to 1.4 and the spare-cell base are signed off
 (SIGNOFF PASS), and the project's own checks (scan shift through every
@@ -70,7 +73,21 @@ at the APB registers and reroutes 38 nets with every other wire held.
 Sign-off's frozen check finds the base layers unchanged (no cell added,
 removed, resized or moved), and the project's mask comparison lists only
 M2 to M6 and V1 to V5 as changed. REFUSED joins the `apb_clk` chain, which
-shifts through 653 flip-flops. @CLOSED14@
+shifts through 653 flip-flops. The recorded sign-off of release 1.4 on
+efa18ec passed 30 checks (SIGNOFF PASS) with 38 nets rerouted against a
+bound of 46 and the power goal (60.472 mW). In a clean checkout of
+726765e, `make signoff` (379 minutes at eight jobs) rebuilt every layout
+from the committed files and signed off each release in turn, each ending in SIGNOFF PASS: 1.0 with 29
+passed, 1.1 with 30, 1.2 with 30, 1.3 with 30, the spare-cell base
+with 30 (with no wire of 1.3 moved) and release 1.4 with `--release`,
+30 passed and record 19 of 19 compared. The project's own checks passed 6 of 6 on each layout, and the mask
+comparison passed on 1.4. Outside the project's home there is no lock to
+compare, so the lock check stood as not applicable there. CI (`make ci`)
+passed 41 of 41 steps on a clean clone of d8b9799 with an empty home
+folder in 35.5 minutes, and again on a clean clone of 726765e in 62.7
+minutes beside that sign-off run. Both rebuilt the final DEFs byte for
+byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3 4f01ed0b..., the base
+94e0af0b..., 1.4 1ad99c0a.... Later commits change documents only.
 In a clean checkout of 20031e0, `make signoff-1.2` rebuilt releases 1.0 to
 1.2 and signed each off (SIGNOFF PASS each: 1.0 with 29 passed, 1.1 and 1.2
 with 30, each record 18 of 18 compared), with the own checks at 6 of 6 on
@@ -104,6 +121,9 @@ Open:
   the patched RTL ended undecided after 2,308 s. Sign-off's equiv and rtl
   checks passed on it, and the proof of 1.4's synthesized netlist passes
   in CI.
+- Release 1.4's new scan path into REFUSED has +9.0 ps of hold at FF in
+  the flow's own timing, just under the 10 ps that the flow keeps for
+  chip-level timing. It only shifts, and no spare buffer was spent on it.
 - **Release 1.3's power margin** is 0.33 mW, short of the 1.4 mW that we
   aimed for. The tree's leaf bound caused the largest swing between
   layouts of one netlist (1.8 mW) and is now set against it, but the
@@ -151,7 +171,7 @@ Open:
 | 1.1 | e71a325 | `signoff run signoff/seaward_me-searched.toml --release` on e71a325: SIGNOFF PASS, 31 passed, record 18 of 18 compared | 1.0 and the read-only SEARCHED register at 0x030, laid into the routed 1.0 database as a functional ECO; views `views/seaward_me_1.1*` |
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 | 1.3 | 20031e0 | `signoff run signoff/seaward_me_lp.toml --release` on 20031e0, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; later commits change documents only; the first layout, on 4a0849b, failed the IR drop (`--release`: 30 passed, record 19 of 19, SIGNOFF FAIL) and was not released | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
-| 1.4 | @C14@ | @REL14@ | release 1.3 with STATUS.REFUSED and PARAMS.REVISION, made in metal alone on the spare-cell base (`signoff/seaward_me_lp_spares.toml`, recorded on fb576fc: SIGNOFF PASS, 30 passed); views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp-refused_*.lib` and the spare-cell list `views/seaward_me_lp_spares_cells.txt` |
+| 1.4 | 726765e | `signoff run signoff/seaward_me_lp-refused.toml --release` on 726765e, in a clean checkout by `make signoff`: SIGNOFF PASS, 30 passed, record 19 of 19 compared; later commits change documents only; the record on efa18ec passed 30 | release 1.3 with STATUS.REFUSED and PARAMS.REVISION, made in metal alone on the spare-cell base (`signoff/seaward_me_lp_spares.toml`, recorded on fb576fc: SIGNOFF PASS, 30 passed); views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp-refused_*.lib` and the spare-cell list `views/seaward_me_lp_spares_cells.txt` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
