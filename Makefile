@@ -56,17 +56,19 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# The whole sign-off of the four releases, one after the other. Release
+# The whole sign-off of the releases, one after the other. Release
 # 1.0: every stage from the RTL to the GDS, its views, the command's run and
 # the own checks. Release 1.1: the functional ECO on 1.0's final database,
 # its views, its own configuration's run and the same checks on its layout.
 # Release 1.2, the 1.6 GHz grade: its own layout of the patched RTL, its
 # views, its configuration's run and the checks on its layout. Release 1.3,
-# the low-power release: the same, from its clock-gated synthesis.
+# the low-power release: the same, from its clock-gated synthesis. Release
+# 1.5: the same, from the RTL with the crossings mended, with spare islands.
+# Release 1.4's metal-only change is not rebuilt, since release 1.5 replaces it.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)-searched.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-spares signoff-1.4
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-spares signoff-1.4
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.5
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.5
 
 signoff-1.0:
 	$(MAKE) eco views
@@ -88,20 +90,8 @@ signoff-1.3: signoff-1.2
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff/$(TOP)_$(LP)
 	$(MAKE) lp-checks
 
-# The spare-cell base: release 1.3's layout with spare islands, its own
-# configuration's run, the check that no wire of 1.3 moved and the own
-# checks. Release 1.4: the metal-only change on the base, its views, the
-# release run of its configuration, the own checks and the comparison of
-# the masks. Each builds what it reads, so either can also run alone.
-signoff-spares:
-	$(MAKE) spares-layout $(LP_DESIGN)
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARES_BUILD)/signoff/$(TOP)_$(SPARES)
-	$(MAKE) spares-routes spares-checks
-
-signoff-1.4:
-	$(MAKE) refused-synth refused-views $(REFUSED_DESIGN)
-	signoff run $(REFUSED_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(REFUSED_BUILD)/signoff/$(TOP)_$(REFUSED)
-	$(MAKE) refused-checks refused-masks
+# signoff-1.5 (flow/crossings/crossings.mk) builds everything it reads, so
+# it also runs alone.
 
 signoff-early: $(LAYOUT_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
@@ -121,4 +111,4 @@ include eco/eco.mk
 include flow/1600/grade.mk
 include flow/lp/lp.mk
 include flow/spares/spares.mk
-include flow/refused/refused.mk
+include flow/crossings/crossings.mk

@@ -71,22 +71,25 @@ step lp-layout make lp-eco
 step lp-routed python3 scripts/check_routed.py build/lp/layout/finish.rpt signoff/pending
 step lp-routed-equivalence make lp-equivalence-routed
 
-# The spare-cell base: release 1.3's layout with spare islands, routed
-# with every wire of 1.3 held, and the check that none moved. Release 1.4:
-# the patched copy's design and bench, its synthesis proved equal to the
-# patched RTL, the metal-only change with its routed report held to the same
-# bars, and the comparison of the masks. The routed netlist's equivalence
-# proof against the patched RTL ended undecided after 38 minutes, so it
-# stays out, and sign-off's equiv and rtl checks stand for it.
-step spares-layout make spares-layout
-step spares-routes make spares-routes
-step spares-routes-selftest make spares-routes-selftest
-step refused-function make refused-function
-step refused-synthesis make refused-synth
-step refused-equivalence make refused-equivalence
-step refused-layout make refused-layout
-step refused-routed python3 scripts/check_routed.py build/lp_refused/layout/finish.rpt signoff/pending
-step refused-masks make refused-masks
+# Release 1.5: the patched copy's design and bench, its clock-gated
+# synthesis proved equal to the patched RTL, placement, early sign-off and
+# floorplan check, the flow through the ECO stage with the routed report
+# held to the same bars and the routed netlist proved equal to the patched
+# RTL, then the spare islands, with the check that no wire moved and the
+# final routed report held to the same bars.
+step crossings-function make crossings-function
+step crossings-synthesis make crossings-synth
+step crossings-equivalence make crossings-equivalence
+step crossings-placement make crossings-place
+step crossings-early make crossings-early
+step crossings-floorplan make crossings-check-floorplan
+step crossings-route make crossings-route
+step crossings-routed python3 scripts/check_routed.py build/lp_crossings/layout/finish.rpt signoff/pending
+step crossings-routed-equivalence make crossings-routed-equivalence
+step crossings-layout make crossings-layout
+step crossings-routes make crossings-routes
+step crossings-routes-selftest make crossings-routes-selftest
+step crossings-final python3 scripts/check_routed.py build/lp_crossings_spares/layout/finish.rpt signoff/pending
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

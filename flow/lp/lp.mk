@@ -26,8 +26,10 @@ LP_SYNTH_OPTIONS := gating=1 gating_min_bits=4
 # SOURCE
 # Release 1.1's patch, then the power patch (clock gates on registers that
 # hold for long stretches), on a copy under build/lp/src. rtl/ and the 1.1
-# patch stay as they are.
+# patch stay as they are. A later release of this flow names its own patches
+# in LP_EXTRA_PATCHES, which apply after these (flow/crossings).
 LP_PATCH := eco/lp.patch
+LP_EXTRA_PATCHES ?=
 LP_SRC := $(LP_BUILD)/src
 LP_RTL_DESIGN := $(LP_BUILD)/rtl_design.json
 
@@ -35,7 +37,7 @@ LP_RTL_DESIGN := $(LP_BUILD)/rtl_design.json
 lp-source: $(LP_RTL_DESIGN)
 
 $(LP_BUILD)/source.stamp: FORCE
-	$(call content_stamp,$(ECO_PATCH) $(LP_PATCH) $(shell git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f),$(ECO_TREES))
+	$(call content_stamp,$(ECO_PATCH) $(LP_PATCH) $(LP_EXTRA_PATCHES) $(shell git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f),$(ECO_TREES))
 
 $(LP_RTL_DESIGN): $(LP_BUILD)/source.stamp scripts/eco_design.py
 	@rm -rf $(LP_SRC)
@@ -43,8 +45,9 @@ $(LP_RTL_DESIGN): $(LP_BUILD)/source.stamp scripts/eco_design.py
 	@cp -r $(ECO_TREES) $(LP_SRC)/
 	@patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO_PATCH)
 	@patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
+	@$(foreach patch,$(LP_EXTRA_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(patch) &&) true
 	@python3 scripts/eco_design.py --source $(LP_SRC) --out $@
-	@echo "lp: $(ECO_PATCH) and $(LP_PATCH) applied to $(LP_SRC)"
+	@echo "lp: $(strip $(ECO_PATCH) $(LP_PATCH) $(LP_EXTRA_PATCHES)) applied to $(LP_SRC)"
 
 # SYNTHESIS
 # The unchanged synthesis script on the patched RTL, with clock gating on.
