@@ -401,3 +401,58 @@ release at hand. Runs named here are those of the release's flow
      - The levers table gives cells and slack, and the low-power section
        gives release 1.3's clock gates in a table of their own.
      - synthesis summary of the release's netlist; sign-off ``slack``
+
+Review of the reset crossings
+-----------------------------
+
+The crossings of release 1.4 were worked through again against the rule
+that a reset of one domain does not create or lose an event in the other.
+Each sending toggle was cleared by its own domain's reset, so the other
+side had to ignore its toggle while that reset was seen, and the same mask
+hid real events in flight. Releases 1.0 to 1.4 have the first two faults
+and releases 1.1 to 1.4 the third. Release 1.5 carries the fixes
+(``eco/crossings.patch``). The rows above give the crossings' earlier
+fixes, which releases 1.0 to 1.4 keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A START that ends in the first four APB cycles after an APB reset is
+       accepted, but its toggle reaches the engine inside the mask of the
+       APB reset and is absorbed. BUSY stays 1 until the next reset. A START
+       that ends just before an APB reset acts is lost the same way when
+       ``core_clk`` is slow.
+     - serious
+     - The start toggle keeps its value through the APB reset and is
+       cleared only while both resets act, so the engine needs no mask for
+       an APB reset alone.
+     - ``start_after_apb_reset`` (START at each of the first five APB edges
+       after the domain leaves reset, each frame ending with DONE), folded
+       into ``apb_reset``
+   * - An engine reset within about 20 core cycles after a frame's last
+       beat loses the frame's DONE: the done event was sent two edges after
+       the beat, and the APB side's mask for the engine reset absorbed a
+       toggle already in flight.
+     - serious
+     - The done toggle moves at the edge that takes the last beat and keeps
+       its value through the engine's reset, so the APB side needs no mask
+       for an engine reset alone.
+     - ``done_core_reset`` (engine reset swept from the beat's first edge to
+       30 cycles after it, and a beat taken at the first or second edge
+       after the pin falls, STATUS 0x06 each time, at 16 and 8 rows),
+       folded into ``core_reset``
+   * - An engine reset clears SEARCHED while the APB side passes the count
+       to ``apb_prdata``, so a read can return a mix of the old count and 0
+       or a metastable value. RTL simulation shows only clean values.
+     - serious
+     - The engine clears the count only once the APB side has answered its
+       reset level, and the APB side reads 0 while CORE_RESET reads 1, so
+       the count never moves while it can be read.
+     - the wrapper's check that the count does not change while BUSY and
+       CORE_RESET both read 0, in every run of ``tb/run_bench.sh``; the
+       crossing waiver in the sign-off configuration

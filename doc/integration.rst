@@ -133,8 +133,13 @@ clock        period    in shift   drives
 ``apb_clk``  5 ns      10 ns      the APB slave and the configuration registers
 ============ ========= ========== ==============================================
 
-The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. Every crossing is synchronized inside the block, and
+The two clocks are asynchronous. The block needs no phase relation between
+the clocks, but ``core_clk`` must run at least seven times as fast as
+``apb_clk`` (7.5 times at 667 ps and 5 ns). The engine captures the
+configuration up to seven core cycles after START, and an APB reset can
+clear the registers one APB cycle after it. The specification of release
+1.5 derives the figure under Clock ratio, and the capture is the same in
+every release. Every crossing is synchronized inside the block, and
 the block's constraints bound the crossing paths at 667 ps. The chip's
 timing must treat the two clocks as asynchronous.
 
@@ -166,6 +171,8 @@ active low and may be asserted at any time.
   An engine reset aborts the frame, and STATUS then reads ABORT and
   CORE_RESET. An APB reset alone returns the registers to reset while a
   running frame goes on with its captured configuration.
+- At power-up both resets must be asserted together, with both clocks
+  running, until each domain's reset has acted.
 - The block sets no minimum width of its own. The synchronizer is cleared
   asynchronously, so any pulse that clears it, of one clock cycle or less,
   starts the full reset of the domain and is seen by the other domain. The
