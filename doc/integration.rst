@@ -438,3 +438,39 @@ come from the recorded sign-off on efa18ec.
   ``spare_01_nand2_0``, ``spare_01_nand2_1``, ``spare_01_nor2_0``,
   ``spare_01_or2`` and ``spare_01_ao21``. The specification's section
   "Spare cells and metal-only changes" describes how a change is mapped.
+
+Release 1.5: reset crossings mended
+-----------------------------------
+
+Release 1.5 is release 1.4's function with the clock and reset crossings
+mended (``eco/crossings.patch``), laid out anew by release 1.3's flow and
+given spare islands as release 1.3 was. It drops into the place of releases
+1.1 to 1.4, with the same die, pins, pin order and supply, and its register
+map is release 1.4's, REVISION included. The figures below come from the
+recorded sign-off on d1c59a5.
+
+- Events. A START that the slave accepts reaches the engine whatever the
+  APB domain does after it, and a frame whose last beat has been taken sets
+  DONE whatever the engine does after it. An engine reset right after the
+  last beat therefore leaves DONE and ABORT both set, and a START in the
+  first APB cycles after an APB reset runs its frame. When both resets act
+  at once, a START or DONE on its way between the domains is lost.
+- SEARCHED. An engine reset clears the count while CORE_RESET reads 1, and
+  SEARCHED reads 0 while CORE_RESET reads 1, so a read never returns a mix
+  of the old count and 0.
+- Scan. The ``apb_clk`` chain has 654 flip-flops, and the 15 ``core_clk``
+  chains 1,387 or 1,388 each, ordered by clock net as in release 1.3.
+  Pattern generation must use release 1.5's netlist.
+- Views. The LEF is ``views/seaward_me_1.1.lef``, byte for byte. The timing
+  models are ``views/seaward_me_lp_crossings_slow.lib`` and
+  ``views/seaward_me_lp_crossings_fast.lib``.
+- Power and clocks. On the workload at TT the block takes 136.07 mW, and
+  the standard cells 60.29 mW of it (goal 60.8 mW). Leakage at TT is 1.42
+  mW. The insertion delay of ``core_clk`` at the port registers is 248.9 ps
+  at SS and 147.5 ps at FF on average, and of ``apb_clk`` 97.8 ps and 55.7
+  ps. Setup closes with +28.8 ps at SS in func and hold with +13.4 ps at FF.
+- Spare cells for later changes. ``views/seaward_me_lp_crossings_spare_cells.txt``
+  lists the 936 spares of release 1.5 in 39 islands, 9 of them among the
+  control registers, with every row site within 24.1 um of an island. None
+  is in use. The specification's section "Spare cells and metal-only
+  changes" describes how a change is mapped.

@@ -208,6 +208,15 @@ figure.
      - 0
      - 0
      - 26,698
+   * - :doc:`14_crossings` (release 1.5)
+     - d1c59a5
+     - sign-off
+     - -177.7
+     - -0.59
+     - +13.4 (FF, extracted)
+     - 0
+     - 0
+     - 26,676
 
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the

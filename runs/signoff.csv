@@ -81,6 +81,23 @@ seaward_me_lp-refused,setup_slack_ns,0.031597
 seaward_me_lp-refused,synth_cells,62052
 seaward_me_lp-refused,timed_endpoints,91201
 seaward_me_lp-refused,wire_length_um,830040
+seaward_me_lp_crossings,bench_array_rows,16
+seaward_me_lp_crossings,bench_cycles_per_ref,256
+seaward_me_lp_crossings,cell_area_um2,13629.3
+seaward_me_lp_crossings,core_area_um2,37759.2
+seaward_me_lp_crossings,cycles_per_ref_at_16_rows,256
+seaward_me_lp_crossings,die_area_um2,39481.8
+seaward_me_lp_crossings,excepted_endpoints,2484
+seaward_me_lp_crossings,exceptions,11
+seaward_me_lp_crossings,hold_slack_ns,0.013409
+seaward_me_lp_crossings,logic_power_mw,60.2878
+seaward_me_lp_crossings,max_delays_ns,0.667
+seaward_me_lp_crossings,period_ns,0.667
+seaward_me_lp_crossings,power_mw,136.073
+seaward_me_lp_crossings,setup_slack_ns,0.028817
+seaward_me_lp_crossings,synth_cells,62140
+seaward_me_lp_crossings,timed_endpoints,91209
+seaward_me_lp_crossings,wire_length_um,825506
 seaward_me_lp_spares,bench_array_rows,16
 seaward_me_lp_spares,bench_cycles_per_ref,256
 seaward_me_lp_spares,cell_area_um2,13650.8
