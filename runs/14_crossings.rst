@@ -75,7 +75,14 @@ stood in the bench. Sign-off's design check refuses a bench that reaches
 inside the design, so the monitor now stands in the wrapper
 (``tb/searched_tb.sv``), through which every run of ``tb/run_bench.sh``
 goes. Sign-off's bench ran the first two checks, folded into its apb_reset
-and core_reset runs, and passed 16 of 16. WRAPPERRUNS
+and core_reset runs, and passed 16 of 16. With the monitor in the wrapper,
+``tb/run_bench.sh`` with the bench of d1c59a5 gave::
+
+  release 1.5's RTL: PASS core_reset, apb_reset, done_core_reset, start_after_apb_reset, searched, apb (6 passed, 0 failed)
+  release 1.4's RTL with this bench:
+  FAIL done_core_reset  ERROR engine reset falling 0 cycles after the last beat: STATUS reads 00000004 once CORE_RESET reads 0, expected 00000006 (DONE and ABORT)
+  FAIL start_after_apb_reset  ERROR START ending at edge E+1 after a one-cycle APB reset: no block beat taken in 1000 core cycles, STATUS reads 00000001, expected the frame to run to DONE
+  FAIL core_reset  ERROR the engine's count moved from 10 to 0 at 16144.735 ns, expected it to hold, as busy and core_reset_seen read 0 in the APB cycle before, of or after the move (1 1 1)
 
 Excerpts of the runs on release 1.4's RTL::
 
@@ -138,6 +145,20 @@ The mutant draws on the patched copy catch 26 of 30 and 16 of 20. The
 survivors are release 1.4's (1, 4, 5 and 26 of the main draw, 94, 96, 101
 and 102 of the control draw), so the change adds no survivor.
 
+The release run on 1e5e274, in a clean checkout after CI had rebuilt every
+layout there, compared the record::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS seaward_me_lp_crossings: 30 passed; not applicable: lock, antenna, levels, faults
+
+The bench's whole list through the wrapper at 8 array rows passed 21 of 21
+on release 1.5's RTL (``workload`` at 512 cycles per reference with 8 rows).
+On release 1.4's RTL at 8 rows, ``done_core_reset`` and
+``start_after_apb_reset`` failed as at 16 rows, and at 16 rows the monitor
+also failed the ``apb`` and ``apb_reset`` runs, each at an engine reset
+given while idle after a frame.
+
 What was not checked
 --------------------
 
@@ -148,3 +169,7 @@ What was not checked
   domains is lost. The interface states it, and no bench run looks for it.
 - Release 1.4's metal-only change was not made again on the new layout:
   release 1.5 carries REFUSED and REVISION in its RTL.
+- At 16 rows the wrapper ran six runs of the bench's list (core_reset,
+  apb_reset, done_core_reset, start_after_apb_reset, searched and apb) on
+  the final bench. The other runs ran at 16 rows in sign-off's bench, which
+  has no monitor, and through the wrapper at 8 rows.

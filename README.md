@@ -36,7 +36,8 @@ whose own recorded run on fb576fc passed too, and the release run on
 on 726765e, each release's record check found its figures equal to the
 recorded ones, so the columns are that run's figures too. Release 1.5,
 the crossings mended: the recorded run of
-`signoff/seaward_me_lp_crossings.toml` on d1c59a5
+`signoff/seaward_me_lp_crossings.toml` on d1c59a5, whose figures the
+release run on 1e5e274, in a clean checkout, compared equal
 (`runs/14_crossings.rst`). `runs/signoff.csv` holds the recorded figures
 of all seven.
 
@@ -58,7 +59,7 @@ of all seven.
 | routing, DRC, LVS | no violation | pass | pass | pass | pass | pass | pass |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 | ECO goals | 1.1: added <= 600, moved 0, rerouted <= 3,000; 1.4: no cell added, removed, resized or moved, rerouted <= 46 | -- | 556, 0, 2,654 | -- | -- | added 0, removed 0, resized 0, moved 0, rerouted 38 (at most 46) | -- |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) | PASS, 30 passed |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) |
 
 Closed: releases 1.0 to 1.5 and the spare-cell base are signed off
 (SIGNOFF PASS), and the project's own checks (scan shift through every
@@ -81,7 +82,12 @@ on 1.5's (`runs/14_crossings.rst`). Release 1.5 is laid out anew by release
 1.3's flow (`flow/crossings`) and then given spare islands, as release 1.3
 was. Its LEF equals release 1.1's. The recorded sign-off on d1c59a5
 passed 30 checks (SIGNOFF PASS), with the standard cells at
-60.29 mW against the goal of 60.8 mW, and the own checks pass 6 of 6.
+60.29 mW against the goal of 60.8 mW, and the own checks pass 6 of 6. The
+release run on 1e5e274, in a clean checkout, passed 30 and compared the
+record 19 of 19 (SIGNOFF PASS). Outside the project's home it has no lock
+to compare, so the lock check stood as not applicable there; the record
+run compared it (2 of 2). The bench's whole list passed at 8 array rows
+(21 of 21).
 CI (`make ci`) passed 45 of 45 steps on a clean clone of 69d8300 with
 an empty home folder in 53 minutes, beside that sign-off run, and rebuilt
 the final DEFs byte for byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3
@@ -212,7 +218,7 @@ Open:
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 | 1.3 | 20031e0 | `signoff run signoff/seaward_me_lp.toml --release` on 20031e0, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; later commits change documents only; the first layout, on 4a0849b, failed the IR drop (`--release`: 30 passed, record 19 of 19, SIGNOFF FAIL) and was not released | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
 | 1.4 | 726765e | `signoff run signoff/seaward_me_lp-refused.toml --release` on 726765e, in a clean checkout by `make signoff`: SIGNOFF PASS, 30 passed, record 19 of 19 compared; commits up to 434914c change documents only, and from c7d5b30 on its metal-only change is outside the build; the record on efa18ec passed 30 | release 1.3 with STATUS.REFUSED and PARAMS.REVISION, made in metal alone on the spare-cell base (`signoff/seaward_me_lp_spares.toml`, recorded on fb576fc: SIGNOFF PASS, 30 passed); views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp-refused_*.lib` and the spare-cell list `views/seaward_me_lp_spares_cells.txt` |
-| 1.5 | d1c59a5 | `signoff run signoff/seaward_me_lp_crossings.toml --record` on d1c59a5: SIGNOFF PASS, 30 passed | release 1.4's function with the reset crossings mended (`eco/crossings.patch`), laid out anew by release 1.3's flow with spare islands, a drop-in for 1.4; views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp_crossings_*.lib` and the spare-cell list `views/seaward_me_lp_crossings_spare_cells.txt` |
+| 1.5 | 1e5e274 | `signoff run signoff/seaward_me_lp_crossings.toml --release` on 1e5e274, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; the record on d1c59a5 passed 30; later commits change documents only | release 1.4's function with the reset crossings mended (`eco/crossings.patch`), laid out anew by release 1.3's flow with spare islands, a drop-in for 1.4; views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp_crossings_*.lib` and the spare-cell list `views/seaward_me_lp_crossings_spare_cells.txt` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
