@@ -148,7 +148,7 @@ and 102 of the control draw), so the change adds no survivor.
 The release run on 1e5e274, in a clean checkout after CI had rebuilt every
 layout there, compared the record::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside the clean checkout, so nothing was compared)
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS seaward_me_lp_crossings: 30 passed; not applicable: lock, antenna, levels, faults
 
