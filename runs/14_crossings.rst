@@ -152,8 +152,9 @@ layout there, compared the record::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS seaward_me_lp_crossings: 30 passed; not applicable: lock, antenna, levels, faults
 
-The bench's whole list through the wrapper at 8 array rows passed 21 of 21
-on release 1.5's RTL (``workload`` at 512 cycles per reference with 8 rows).
+The bench's whole list through the wrapper passed 21 of 21 on release
+1.5's RTL at 16 and at 8 array rows (``workload`` at 256 and 512 cycles per
+reference).
 On release 1.4's RTL at 8 rows, ``done_core_reset`` and
 ``start_after_apb_reset`` failed as at 16 rows, and at 16 rows the monitor
 also failed the ``apb`` and ``apb_reset`` runs, each at an engine reset
@@ -169,7 +170,13 @@ What was not checked
   domains is lost. The interface states it, and no bench run looks for it.
 - Release 1.4's metal-only change was not made again on the new layout:
   release 1.5 carries REFUSED and REVISION in its RTL.
-- At 16 rows the wrapper ran six runs of the bench's list (core_reset,
-  apb_reset, done_core_reset, start_after_apb_reset, searched and apb) on
-  the final bench. The other runs ran at 16 rows in sign-off's bench, which
-  has no monitor, and through the wrapper at 8 rows.
+- Sign-off's bench has no count monitor, so the monitor runs only in
+  ``tb/run_bench.sh``.
+- The monitor does not judge the APB cycle before an accepted START, since
+  BUSY rises only at the START's last edge and the START's own clear lands
+  a few core cycles later.
+- The expected beats of the frames started just after an APB reset, which
+  run with every configuration register at 0, are recorded by the bench
+  from a frame of the short case with that configuration, not read from a
+  case file. They were compared with the model once, by hand.
+- Extra seeds were not run on the final bench.

@@ -86,8 +86,8 @@ passed 30 checks (SIGNOFF PASS), with the standard cells at
 release run on 1e5e274, in a clean checkout, passed 30 and compared the
 record 19 of 19 (SIGNOFF PASS). Outside the project's home it has no lock
 to compare, so the lock check stood as not applicable there; the record
-run compared it (2 of 2). The bench's whole list passed at 8 array rows
-(21 of 21).
+run compared it (2 of 2). The bench's whole list passed 21 of 21 at 16 and
+at 8 array rows.
 CI (`make ci`) passed 45 of 45 steps on a clean clone of 69d8300 with
 an empty home folder in 53 minutes, beside that sign-off run, and rebuilt
 the final DEFs byte for byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3
