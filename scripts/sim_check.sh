@@ -5,6 +5,7 @@ usage() {
   echo "usage: scripts/sim_check.sh scan NETLIST STITCH_REPORT OUT" >&2
   echo "       scripts/sim_check.sh reset-rtl OUT [RTL_FILE ...]" >&2
   echo "       scripts/sim_check.sh reset-netlist NETLIST OUT" >&2
+  echo "       scripts/sim_check.sh crossing BENCH OUT RTL_FILE ..." >&2
   exit 2
 }
 
@@ -21,6 +22,7 @@ case $mode in
   scan) [ $# -eq 3 ] || usage; netlist=$1; report=$2; out=$3; name=scan_shift; top=scan_shift_tb; expected=16 ;;
   reset-rtl) out=$1; shift; rtl=("$@"); name=reset_x; top=reset_x_tb; expected=24 ;;
   reset-netlist) [ $# -eq 2 ] || usage; netlist=$1; out=$2; name=reset_x; top=reset_x_tb; expected=24 ;;
+  crossing) [ $# -ge 3 ] || usage; bench=$1; out=$2; shift 2; rtl=("$@"); name=crossing; top=crossing_tb; expected=5 ;;
   *) usage ;;
 esac
 export out
@@ -39,14 +41,17 @@ for file in "${macro_models[@]}"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
-if [ "$mode" != reset-rtl ]; then
+bench=${bench:-tb/$top.sv}
+[ -f "$bench" ] || fail "$bench not found"
+
+if [ "$mode" = scan ] || [ "$mode" = reset-netlist ]; then
   [ -f "$netlist" ] || fail "netlist $netlist not found"
   kit_models=("$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
   [ -f "${kit_models[0]}" ] || fail "no cell models in $platform/verilog/stdcell"
   # The design uses LVT and SLVT cells, and the kit models only RVT ones.
   python3 scripts/cell_models.py --models "${kit_models[@]}" --flavour _ASAP7_75t_L _ASAP7_75t_SL \
     --out "$out/flavours.v" > "$out/cell_models.log" 2>&1 || fail "cell models: $(tail -n 1 "$out/cell_models.log")"
-  printf '%s\n' "tb/$top.sv" "$netlist" "$out/flavours.v" "${kit_models[@]}" "${macro_models[@]}" > "$list"
+  printf '%s\n' "$bench" "$netlist" "$out/flavours.v" "${kit_models[@]}" "${macro_models[@]}" > "$list"
 else
   if [ ${#rtl[@]} -eq 0 ]; then
     mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -55,7 +60,7 @@ else
   for file in "${rtl[@]}"; do
     [ -f "$file" ] || fail "$file not found"
   done
-  printf '%s\n' "tb/$top.sv" "${rtl[@]}" "${macro_models[@]}" tb/cells/*.v > "$list"
+  printf '%s\n' "$bench" "${rtl[@]}" "${macro_models[@]}" tb/cells/*.v > "$list"
 fi
 
 if [ "$mode" = scan ]; then
@@ -68,7 +73,7 @@ fi
 
 # SIMULATE
 kind=sim_netlist
-[ "$mode" = reset-rtl ] && kind=sim_rtl
+[ "$mode" = reset-rtl ] || [ "$mode" = crossing ] && kind=sim_rtl
 start=$SECONDS
 timeout "$limit" bash -c 'source tools/check_sim.sh && "$@"' run $kind "$list" $top > "$log" 2>&1
 code=$?
