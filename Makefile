@@ -63,12 +63,13 @@ signoff-function:
 # Release 1.2, the 1.6 GHz grade: its own layout of the patched RTL, its
 # views, its configuration's run and the checks on its layout. Release 1.3,
 # the low-power release: the same, from its clock-gated synthesis. Release
-# 1.5: the same, from the RTL with the crossings mended, with spare islands.
-# Release 1.4's metal-only change is not rebuilt, since release 1.5 replaces it.
+# 1.6: the same, from the RTL with the crossings and overlapping resets
+# mended, with spare islands. Release 1.4's metal-only change and release
+# 1.5's layout are not rebuilt, since release 1.6 replaces them.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)-searched.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.5
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.5
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.6
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.6
 
 signoff-1.0:
 	$(MAKE) eco views
@@ -90,7 +91,7 @@ signoff-1.3: signoff-1.2
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff/$(TOP)_$(LP)
 	$(MAKE) lp-checks
 
-# signoff-1.5 (flow/crossings/crossings.mk) builds everything it reads, so
+# signoff-1.6 (flow/resets/resets.mk) builds everything it reads, so
 # it also runs alone.
 
 signoff-early: $(LAYOUT_DIR)/place.odb
@@ -111,4 +112,4 @@ include eco/eco.mk
 include flow/1600/grade.mk
 include flow/lp/lp.mk
 include flow/spares/spares.mk
-include flow/crossings/crossings.mk
+include flow/resets/resets.mk

@@ -71,25 +71,27 @@ step lp-layout make lp-eco
 step lp-routed python3 scripts/check_routed.py build/lp/layout/finish.rpt signoff/pending
 step lp-routed-equivalence make lp-equivalence-routed
 
-# Release 1.5: the patched copy's design and bench, its clock-gated
-# synthesis proved equal to the patched RTL, placement, early sign-off and
-# floorplan check, the flow through the ECO stage with the routed report
-# held to the same bars and the routed netlist proved equal to the patched
-# RTL, then the spare islands, with the check that no wire moved and the
-# final routed report held to the same bars.
-step crossings-function make crossings-function
-step crossings-synthesis make crossings-synth
-step crossings-equivalence make crossings-equivalence
-step crossings-placement make crossings-place
-step crossings-early make crossings-early
-step crossings-floorplan make crossings-check-floorplan
-step crossings-route make crossings-route
-step crossings-routed python3 scripts/check_routed.py build/lp_crossings/layout/finish.rpt signoff/pending
-step crossings-routed-equivalence make crossings-routed-equivalence
-step crossings-layout make crossings-layout
-step crossings-routes make crossings-routes
-step crossings-routes-selftest make crossings-routes-selftest
-step crossings-final python3 scripts/check_routed.py build/lp_crossings_spares/layout/finish.rpt signoff/pending
+# Release 1.6: the patched copy's design and bench, the crossing bench and
+# its self-test, its clock-gated synthesis proved equal to the patched RTL,
+# placement, early sign-off and floorplan check, the flow through the ECO
+# stage with the routed report held to the same bars and the routed netlist
+# proved equal to the patched RTL, then the spare islands, with the check
+# that no wire moved and the final routed report held to the same bars.
+step resets-function make resets-function
+step resets-crossing make resets-crossing
+step resets-crossing-selftest make resets-crossing-selftest
+step resets-synthesis make resets-synth
+step resets-equivalence make resets-equivalence
+step resets-placement make resets-place
+step resets-early make resets-early
+step resets-floorplan make resets-check-floorplan
+step resets-route make resets-route
+step resets-routed python3 scripts/check_routed.py build/lp_resets/layout/finish.rpt signoff/pending
+step resets-routed-equivalence make resets-routed-equivalence
+step resets-layout make resets-layout
+step resets-routes make resets-routes
+step resets-routes-selftest make resets-routes-selftest
+step resets-final python3 scripts/check_routed.py build/lp_resets_spares/layout/finish.rpt signoff/pending
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

@@ -27,7 +27,7 @@ LP_SYNTH_OPTIONS := gating=1 gating_min_bits=4
 # Release 1.1's patch, then the power patch (clock gates on registers that
 # hold for long stretches), on a copy under build/lp/src. rtl/ and the 1.1
 # patch stay as they are. A later release of this flow names its own patches
-# in LP_EXTRA_PATCHES, which apply after these (flow/crossings).
+# in LP_EXTRA_PATCHES, which apply after these (flow/resets).
 LP_PATCH := eco/lp.patch
 LP_EXTRA_PATCHES ?=
 LP_SRC := $(LP_BUILD)/src
