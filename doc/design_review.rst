@@ -456,3 +456,68 @@ fixes, which releases 1.0 to 1.4 keep.
      - the wrapper's check that the count does not change while BUSY and
        CORE_RESET both read 0, in every run of ``tb/run_bench.sh``; the
        crossing waiver in the sign-off configuration
+
+Review of overlapping resets
+----------------------------
+
+Release 1.5 cleared each toggle while its own reset acted and it saw the
+other domain's reset level, and the receiver ignored its toggle from that
+level's arrival until three of its cycles after its own level fell. The
+sender's view of the level lags the receiver's, so with resets a few cycles
+apart the clear arrived after the mask, and where the mask did cover it, it
+also hid a real event. Release 1.5 has the first three faults, and releases
+1.0 to 1.5 the fourth. Release 1.6 carries the fixes (``eco/resets.patch``).
+The interface now defines "both resets at once" at the pins: each pin falls
+before the other domain has left reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An engine reset pulse, then an APB reset that acts while the APB
+       side still sees the engine's level: the start toggle is cleared
+       after the engine's mask has ended, and the engine runs a frame that
+       nobody started. BUSY stays 1 and every START is refused.
+     - serious
+     - The APB side raises ``start_clear`` a cycle before it clears the
+       start toggle, clears it only while its reset lasts past the next
+       edge, and the engine ignores the toggle while it sees
+       ``start_clear``.
+     - ``apb_reset_overlap`` (APB reset pin swept across the engine reset
+       pin), folded into ``apb_reset``; the crossing bench
+   * - An APB reset, then an engine reset whose pin falls 13 to 20 ns after
+       the APB domain has left reset: the engine still sees the APB level,
+       clears the done toggle, and the APB side's mask has ended when the
+       change arrives, so DONE is set with no frame.
+     - serious
+     - The engine clears the done toggle only while it sees the APB domain
+       in reset, from the first retiming flip-flop of the APB reset, which
+       ends a cycle before the domain leaves reset. It raises
+       ``done_clear`` first and holds it until the APB side has answered,
+       and the APB side ignores the toggle while it sees ``done_clear`` and
+       three cycles after.
+     - ``core_reset_overlap`` (engine reset pin swept from the APB domain's
+       exit from reset), folded into ``core_reset``; the crossing bench
+   * - In the same sequence, a frame whose last beat is taken a few cycles
+       before the engine reset loses its DONE, though the APB reset had
+       ended first.
+     - serious
+     - The same fix: the engine reset no longer clears the toggle, and no
+       mask is raised, in a reset of one domain alone.
+     - ``core_reset_overlap`` (last beat taken before an engine reset of
+       one domain alone, STATUS 0x06)
+   * - A frame that ends in the last APB cycles of an APB reset sets DONE
+       after the reset, but the reset cleared the hold of the engine's busy
+       level, so a START accepted in the first cycles after the reset is
+       followed by the old frame's DONE, and BUSY falls with the new frame
+       still running. The crossing bench found it at clock ratios of 15 and
+       more. At the rated clocks it takes, by our reasoning, a START in the
+       first APB cycle after the reset, and no run showed it there.
+     - moderate
+     - The hold runs on through an APB reset, and only an APB reset while
+       CORE_RESET reads 1 clears it.
+     - the crossing bench

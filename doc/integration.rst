@@ -139,7 +139,8 @@ the clocks, but ``core_clk`` must run at least seven times as fast as
 configuration up to seven core cycles after START, and an APB reset can
 clear the registers one APB cycle after it. The specification of release
 1.5 derives the figure under Clock ratio, and the capture is the same in
-every release. Every crossing is synchronized inside the block, and
+every release. From release 1.6 on, the reset crossings rest on the same
+ratio. Every crossing is synchronized inside the block, and
 the block's constraints bound the crossing paths at 667 ps. The chip's
 timing must treat the two clocks as asynchronous.
 
@@ -171,8 +172,12 @@ active low and may be asserted at any time.
   An engine reset aborts the frame, and STATUS then reads ABORT and
   CORE_RESET. An APB reset alone returns the registers to reset while a
   running frame goes on with its captured configuration.
-- At power-up both resets must be asserted together, with both clocks
-  running, until each domain's reset has acted.
+- At power-up both resets must be asserted together for at least five
+  cycles of ``apb_clk``, with both clocks running.
+- Both resets act at once when each pin falls before the other domain has
+  left reset. A START or DONE on its way between the domains may then be
+  lost, so after such resets firmware starts again from STATUS. Any other
+  pair of resets counts as two resets of one domain alone.
 - The block sets no minimum width of its own. The synchronizer is cleared
   asynchronously, so any pulse that clears it, of one clock cycle or less,
   starts the full reset of the domain and is seen by the other domain. The
@@ -453,8 +458,9 @@ recorded sign-off on d1c59a5.
   APB domain does after it, and a frame whose last beat has been taken sets
   DONE whatever the engine does after it. An engine reset right after the
   last beat therefore leaves DONE and ABORT both set, and a START in the
-  first APB cycles after an APB reset runs its frame. When both resets act
-  at once, a START or DONE on its way between the domains is lost.
+  first APB cycles after an APB reset runs its frame. Resets that overlap
+  by a few cycles can still start a frame without a START, set DONE
+  without a frame or lose a DONE in release 1.5, which release 1.6 mends.
 - SEARCHED. An engine reset clears the count while CORE_RESET reads 1, and
   SEARCHED reads 0 while CORE_RESET reads 1, so a read never returns a mix
   of the old count and 0.
