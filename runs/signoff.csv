@@ -98,6 +98,23 @@ seaward_me_lp_crossings,setup_slack_ns,0.028817
 seaward_me_lp_crossings,synth_cells,62140
 seaward_me_lp_crossings,timed_endpoints,91209
 seaward_me_lp_crossings,wire_length_um,825506
+seaward_me_lp_resets,bench_array_rows,16
+seaward_me_lp_resets,bench_cycles_per_ref,256
+seaward_me_lp_resets,cell_area_um2,13652.1
+seaward_me_lp_resets,core_area_um2,37759.2
+seaward_me_lp_resets,cycles_per_ref_at_16_rows,256
+seaward_me_lp_resets,die_area_um2,39481.8
+seaward_me_lp_resets,excepted_endpoints,2492
+seaward_me_lp_resets,exceptions,11
+seaward_me_lp_resets,hold_slack_ns,0.00989
+seaward_me_lp_resets,logic_power_mw,60.4226
+seaward_me_lp_resets,max_delays_ns,0.667
+seaward_me_lp_resets,period_ns,0.667
+seaward_me_lp_resets,power_mw,136.192
+seaward_me_lp_resets,setup_slack_ns,0.028178
+seaward_me_lp_resets,synth_cells,61648
+seaward_me_lp_resets,timed_endpoints,91204
+seaward_me_lp_resets,wire_length_um,834801
 seaward_me_lp_spares,bench_array_rows,16
 seaward_me_lp_spares,bench_cycles_per_ref,256
 seaward_me_lp_spares,cell_area_um2,13650.8
