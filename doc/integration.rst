@@ -480,3 +480,38 @@ recorded sign-off on d1c59a5.
   control registers, with every row site within 24.1 um of an island. None
   is in use. The specification's section "Spare cells and metal-only
   changes" describes how a change is mapped.
+
+Release 1.6: overlapping resets mended
+--------------------------------------
+
+Release 1.6 is release 1.5's function with the reset patch
+(``eco/resets.patch``), laid out anew by release 1.3's flow and given spare
+islands. It drops into the place of releases 1.1 to 1.5, with the same die,
+pins, pin order and supply, and its register map is release 1.5's,
+REVISION included. The figures below come from the recorded sign-off on
+feea493.
+
+- Events. Both resets act at once only when each pin falls before the
+  other domain has left reset (see Resets above). Any other pair of resets
+  creates and loses no event, and no reset ever starts a frame without a
+  START or sets DONE without a frame's last beat. After resets that act at
+  once CORE_RESET can read 1 for a few APB cycles longer than after an
+  engine reset alone.
+- Power-up. Both reset pins must be low together for at least five cycles
+  of ``apb_clk``, with both clocks running, so that both event toggles are
+  cleared.
+- Scan. The ``apb_clk`` chain has 652 flip-flops, and the 15 ``core_clk``
+  chains 1,387 or 1,388 each, ordered by clock net as in release 1.3.
+  Pattern generation must use release 1.6's netlist.
+- Views. The LEF is ``views/seaward_me_1.1.lef``, byte for byte. The timing
+  models are ``views/seaward_me_lp_resets_slow.lib`` and
+  ``views/seaward_me_lp_resets_fast.lib``.
+- Power and clocks. On the workload at TT the block takes 136.19 mW, and
+  the standard cells 60.42 mW of it (goal 60.8 mW). The insertion delay of
+  ``core_clk`` at the port registers is 260.1 ps at SS and 153.2 ps at FF
+  on average, and of ``apb_clk`` 101.2 ps and 59.7 ps. Setup closes with
+  +28.2 ps at SS in func and hold with +9.9 ps at FF.
+- Spare cells for later changes. ``views/seaward_me_lp_resets_spare_cells.txt``
+  lists the 936 spares of release 1.6 in 39 islands, 8 of them among the
+  control registers, with every row site within 23.8 um of an island. None
+  is in use.

@@ -202,3 +202,15 @@ What was not checked
   cycle in which an old frame's done event arrives.
 - When both resets act at once, a START or DONE on its way between the
   domains may be lost, as the interface says.
+
+The release run on b130879, in a clean checkout after CI had rebuilt the
+layouts there, compared the record. Outside the project's home there is no
+lock beside the checkout, so its lock check stood as not applicable::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS seaward_me_lp_resets: 30 passed; not applicable: lock, antenna, levels, faults
+
+CI (``make ci``) passed 47 of 47 steps on a clean clone of b7b92fe with an
+empty home folder in 46 minutes, beside the record run, and rebuilt the
+final DEFs byte for byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3
+4f01ed0b..., 1.6 before the spares da273259... and with them bb38fe8c....

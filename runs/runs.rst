@@ -217,6 +217,15 @@ figure.
      - 0
      - 0
      - 26,676
+   * - :doc:`15_resets` (release 1.6)
+     - feea493
+     - sign-off
+     - -36.3
+     - -0.36
+     - +9.9 (FF, extracted)
+     - 0
+     - 0
+     - 26,699
 
 An analysis that reads a finished layout and builds nothing has no row in
 the table. :doc:`07_release_paths` reads the release 1.0 layout and the

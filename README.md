@@ -38,33 +38,72 @@ recorded ones, so the columns are that run's figures too. Release 1.5,
 the crossings mended: the recorded run of
 `signoff/seaward_me_lp_crossings.toml` on d1c59a5, whose figures the
 release run on 1e5e274, in a clean checkout, compared equal
-(`runs/14_crossings.rst`). `runs/signoff.csv` holds the recorded figures
-of all seven.
+(`runs/14_crossings.rst`). Release 1.6, overlapping resets mended: the
+recorded run of `signoff/seaward_me_lp_resets.toml` on feea493
+and the release run on b130879, in a clean checkout, which compared it equal (`runs/15_resets.rst`). `runs/signoff.csv` holds the
+recorded figures of all eight.
 
-| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) | 1.4 (REFUSED, metal only) | 1.5 (crossings mended) |
-|---|---|---|---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +31.8 ps (TT +143.0, FF +176.5) | +31.6 ps (TT +142.9, FF +175.7) | +28.8 ps (TT +105.5, FF +148.1) |
-| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +463.1 ps | +424.7 ps | +437.6 ps |
-| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +9.0 ps at FF (TT +14.6, SS +26.2) | +8.1 ps at FF (TT +14.5, SS +22.8) | +13.4 ps at FF (TT +21.2, SS +31.5) |
-| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +64.7 ps (own check) | +64.7 ps (own check) | +80.8 ps (own check) |
-| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 | 256.0 | 256.0 |
-| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | VDD 2.10%, VSS 1.93% at a block buffer | VDD 2.10%, VSS 1.93% at a block buffer | VDD 2.10%, VSS 1.93% at a block buffer |
-| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.2 mW at 667 ps; standard cells 60.47 mW (goal 60.8; 1.1: 67.61) | 136.2 mW at 667 ps; standard cells 60.47 mW | 136.1 mW at 667 ps; standard cells 60.29 mW |
-| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same | the same | the same |
-| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's; base layers frozen against the spare-cell base | LEF equal to 1.1's, pins frozen by sign-off |
-| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 5.4% of 76,373 | 5.3% of 77,333 (spares included) | 4.5% of 76,697 (spares included) |
-| utilization | 62% start | 72.2% | -- | 72.8% | 70.4% | 70.7% (spares included) | 70.6% (spares included) |
-| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net | 15 x 1,387/1,388, 1 x 653 (REFUSED added) | 15 x 1,387/1,388, 1 x 654, ordered by clock net |
-| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) | 62,052 (reference only; the layout takes 14 spares) | 62,140 (632 clock gates) |
-| routing, DRC, LVS | no violation | pass | pass | pass | pass | pass | pass |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
-| ECO goals | 1.1: added <= 600, moved 0, rerouted <= 3,000; 1.4: no cell added, removed, resized or moved, rerouted <= 46 | -- | 556, 0, 2,654 | -- | -- | added 0, removed 0, resized 0, moved 0, rerouted 38 (at most 46) | -- |
-| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) |
+| target | specification | 1.0 | 1.1 | 1.2 (1.6 GHz grade) | 1.3 (low power) | 1.4 (REFUSED, metal only) | 1.5 (crossings mended) | 1.6 (resets mended) |
+|---|---|---|---|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV | 667 ps (1.0, 1.1), 625 ps (1.2), slack >= 0 | +17.7 ps (TT +143.3, FF +175.6) | +17.1 ps (TT +135.8, FF +170.2) | +6.9 ps (TT +87.9, FF +122.6) | +31.8 ps (TT +143.0, FF +176.5) | +31.6 ps (TT +142.9, FF +175.7) | +28.8 ps (TT +105.5, FF +148.1) | +28.2 ps (TT +126.2, FF +157.0) |
+| setup in shift | slack >= 0 | +506.5 ps | +237.5 ps | +425.5 ps | +463.1 ps | +424.7 ps | +437.6 ps | +475.1 ps |
+| hold | slack >= 0 at every corner | +8.2 ps at FF | +8.2 ps at FF | +8.9 ps at FF (TT +15.9, SS +20.0) | +9.0 ps at FF (TT +14.6, SS +26.2) | +8.1 ps at FF (TT +14.5, SS +22.8) | +13.4 ps at FF (TT +21.2, SS +31.5) | +9.9 ps at FF (TT +20.9, SS +31.3) |
+| `running_best` group at SS | slack >= 0, no exception | +61.2 ps (own check) | +61.0 ps (own check) | +120.8 ps (own check) | +64.7 ps (own check) | +64.7 ps (own check) | +80.8 ps (own check) | +88.8 ps (own check) |
+| throughput | cycles_per_ref x R / 16 <= 256 | 256.0 | 256.0 | 256.0 | 256.0 | 256.0 | 256.0 | 256.0 |
+| IR drop, static | 3% per rail | VDD 2.43%, VSS 2.04% | VDD 2.43% | VDD 2.58%, VSS 2.16% | VDD 2.10%, VSS 1.93% at a block buffer | VDD 2.10%, VSS 1.93% at a block buffer | VDD 2.10%, VSS 1.93% at a block buffer | VDD 2.10%, VSS 1.93% at a block buffer |
+| power on the workload, TT | -- | 143.4 mW at 667 ps | 143.4 mW at 667 ps | 152.4 mW at 625 ps | 136.2 mW at 667 ps; standard cells 60.47 mW (goal 60.8; 1.1: 67.61) | 136.2 mW at 667 ps; standard cells 60.47 mW | 136.1 mW at 667 ps; standard cells 60.29 mW | 136.2 mW at 667 ps; standard cells 60.42 mW |
+| die area | at most 39,482 um2 | 39,481.8 um2 | the same | the same | the same | the same | the same | the same |
+| drop-in | same die, pins, order and supply | -- | LEF equal to 1.0's | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's; base layers frozen against the spare-cell base | LEF equal to 1.1's, pins frozen by sign-off | LEF equal to 1.1's, pins frozen by sign-off |
+| SLVT share | <= 28% of cells (1.2: 20% kept) | 4.6% of 85,479 | -- | 8.7% of 88,897 | 5.4% of 76,373 | 5.3% of 77,333 (spares included) | 4.5% of 76,697 (spares included) | 3.9% of 77,137 (spares included) |
+| utilization | 62% start | 72.2% | -- | 72.8% | 70.4% | 70.7% (spares included) | 70.6% (spares included) | 70.7% (spares included) |
+| scan | 16 chains, balanced within one clock | 15 x 1,386/1,387 on core_clk, 1 x 652 on apb_clk | chain 6 at 1,407 | 15 x 1,387/1,388, 1 x 652 | 15 x 1,387/1,388, 1 x 652, ordered by clock net | 15 x 1,387/1,388, 1 x 653 (REFUSED added) | 15 x 1,387/1,388, 1 x 654, ordered by clock net | 15 x 1,387/1,388, 1 x 652, ordered by clock net |
+| synthesized cells | about 80,000 placed | 67,562 | 67,417 | 68,114 (target 590 ps) | 61,871 (632 clock gates) | 62,052 (reference only; the layout takes 14 spares) | 62,140 (632 clock gates) | 61,658 |
+| routing, DRC, LVS | no violation | pass | pass | pass | pass | pass | pass | pass |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| ECO goals | 1.1: added <= 600, moved 0, rerouted <= 3,000; 1.4: no cell added, removed, resized or moved, rerouted <= 46 | -- | 556, 0, 2,654 | -- | -- | added 0, removed 0, resized 0, moved 0, rerouted 38 (at most 46) | -- | -- |
+| sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed (release) | PASS, 31 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) | PASS, 30 passed (release) |
 
-Closed: releases 1.0 to 1.5 and the spare-cell base are signed off
+Closed: releases 1.0 to 1.6 and the spare-cell base are signed off
 (SIGNOFF PASS), and the project's own checks (scan shift through every
 chain, the four-state reset, Vt mix, utilization, port-register clocks and
-`running_best`) pass on all seven layouts. `signoff/pending` is empty.
+`running_best`) pass on all eight layouts. `signoff/pending` is empty.
+
+Release 1.6 mends what release 1.5 still did when the two resets came a
+few cycles apart: an APB reset acting while the APB side still saw the
+engine's reset level started a frame that nobody started, and an engine
+reset 13 to 20 ns after the APB domain had left reset set DONE with no
+frame or lost a real one. Each sender now raises a clear level one cycle
+before it clears its toggle, and the receiver ignores the toggle while it
+sees that level. The APB side clears only while its reset lasts past the
+next edge, and the engine only while it sees the APB reset itself, taken
+one cycle ahead of the APB domain's exit. The interface defines both
+resets at once at the pins (each pin falls before the other domain has
+left reset), and every other pair of resets creates and loses no event. A
+fourth fault, shared by releases 1.0 to 1.5, is mended too: a frame that
+ended late in an APB reset could set DONE after a START that followed the
+reset. The change is `eco/resets.patch`, applied after release 1.5's
+patches. The bench's new sweeps (`apb_reset_overlap`, `core_reset_overlap`,
+folded into sign-off's `apb_reset` and `core_reset`) fail on release 1.5's
+RTL and pass on 1.6's, where the whole list passed 23 of 23 at 16 and at 8
+array rows, and the crossing bench (`make resets-crossing`) passes at five
+clock ratios and fails on the RTL without the engine's clear mask. Release
+1.6 is laid out anew by release 1.3's flow (`flow/resets`) with spare
+islands. Its LEF equals release 1.1's. The recorded sign-off on feea493
+passed 30 checks (SIGNOFF PASS), with the standard cells at 60.42 mW
+against the goal of 60.8 mW, and the own checks pass 6 of 6.
+The release run on b130879, in a clean checkout after CI had rebuilt the
+layouts there, passed 30 and compared the record 19 of 19 (SIGNOFF PASS).
+Outside the project's home it has no lock to compare, so the lock check
+stood as not applicable there; the record run compared it (2 of 2).
+CI (`make ci`) passed 47 of 47 steps on a clean clone of b7b92fe with an
+empty home folder in 46 minutes, beside the record run, and rebuilt the
+final DEFs byte for byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3
+4f01ed0b..., 1.6 before the spares da273259... and with them bb38fe8c...
+(the signed-off layout). Later commits change documents only.
+Release 1.5's layout is not rebuilt any more. Its targets
+(`flow/crossings`, `signoff/seaward_me_lp_crossings.toml`) stay in the
+tree, outside the build and CI, and run at commit abd7dfe (`make
+signoff-1.5`).
 
 Release 1.5 mends three faults of the clock and reset crossings of release
 1.4. A START in the first four APB cycles after an APB reset was accepted
@@ -88,11 +127,9 @@ record 19 of 19 (SIGNOFF PASS). Outside the project's home it has no lock
 to compare, so the lock check stood as not applicable there; the record
 run compared it (2 of 2). The bench's whole list passed 21 of 21 at 16 and
 at 8 array rows.
-CI (`make ci`) passed 45 of 45 steps on a clean clone of 69d8300 with
-an empty home folder in 53 minutes, beside that sign-off run, and rebuilt
-the final DEFs byte for byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3
-4f01ed0b..., 1.5 before the spares 7ac8593d... and with them a7eabe64...
-(the signed-off layout). Later commits change documents only.
+CI passed 45 of 45 steps on a clean clone of 69d8300 and rebuilt its
+final DEFs byte for byte (1.5 before the spares 7ac8593d... and with them
+a7eabe64...).
 Release 1.4's metal-only change is not rebuilt any more. Its scripts
 (`flow/refused`, `scripts/eco_map.py`, `scripts/compare_masks.py`, the
 configurations of the spare-cell base and of release 1.4) stay in the tree,
@@ -154,15 +191,21 @@ signed-off layout).
 
 Open:
 
-- When both resets act at once, as at power-up, both toggles are cleared,
-  and a START or DONE on its way between the domains is lost. The
-  interface and the integration notes say so. A reset of one domain alone
-  loses none.
-- The crossings' timing arguments (the mask window after a clear, the
-  clock ratio) rest on the specification's reasoning and on bench runs at
-  the rated clocks and random phases. No formal check of the crossings
-  was run, and sign-off's crossing check judges their structure only.
-- The power margin of release 1.5 is 0.51 mW (60.29 mW against 60.8 mW).
+- When both resets act at once (each pin falls before the other domain
+  has left reset), both toggles are cleared, and a START or DONE on its
+  way between the domains may be lost. The interface and the integration
+  notes say so. A reset of one domain alone loses none.
+- The crossings' timing arguments (the clear levels, the clock ratio) rest
+  on the specification's reasoning, on the bench's sweeps at the rated
+  clocks and on the crossing bench's random runs at five clock ratios,
+  which judges lost events only against wide windows. No formal check of
+  the crossings was run, and sign-off's crossing check judges their
+  structure only. Simulation never resolves a synchronizer late, so the
+  fifth-edge exit is allowed by the bench but never seen.
+- The fourth fault of release 1.6's review (a late DONE after an APB
+  reset) was seen at APB clocks of 10 ns and more; at the rated clocks it
+  rests on reasoning, and no bench run aims a START at that cycle.
+- The power margin of release 1.6 is 0.38 mW (60.42 mW against 60.8 mW).
 - The project's own equivalence proof of the routed 1.4 netlist against
   the patched RTL ended undecided after 2,308 s. Sign-off's equiv and rtl
   checks passed on it, and the proof of 1.4's synthesized netlist passes
@@ -218,7 +261,8 @@ Open:
 | 1.2 | 85a41b5 | `signoff run signoff/seaward_me_1600.toml --release` on 85a41b5: SIGNOFF PASS, 31 passed, record 18 of 18 compared; later commits change documents, CI and a check's self-test only | release 1.1's function laid out anew for core_clk at 625 ps (the 1.6 GHz grade), a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_1600_*.lib` |
 | 1.3 | 20031e0 | `signoff run signoff/seaward_me_lp.toml --release` on 20031e0, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; later commits change documents only; the first layout, on 4a0849b, failed the IR drop (`--release`: 30 passed, record 19 of 19, SIGNOFF FAIL) and was not released | release 1.1's function laid out anew at 667 ps for less standard-cell power, a drop-in for 1.1; views `views/seaward_me_1.1.lef` (unchanged) and `views/seaward_me_lp_*.lib` |
 | 1.4 | 726765e | `signoff run signoff/seaward_me_lp-refused.toml --release` on 726765e, in a clean checkout by `make signoff`: SIGNOFF PASS, 30 passed, record 19 of 19 compared; commits up to 434914c change documents only, and from c7d5b30 on its metal-only change is outside the build; the record on efa18ec passed 30 | release 1.3 with STATUS.REFUSED and PARAMS.REVISION, made in metal alone on the spare-cell base (`signoff/seaward_me_lp_spares.toml`, recorded on fb576fc: SIGNOFF PASS, 30 passed); views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp-refused_*.lib` and the spare-cell list `views/seaward_me_lp_spares_cells.txt` |
-| 1.5 | 1e5e274 | `signoff run signoff/seaward_me_lp_crossings.toml --release` on 1e5e274, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; the record on d1c59a5 passed 30; later commits change documents only | release 1.4's function with the reset crossings mended (`eco/crossings.patch`), laid out anew by release 1.3's flow with spare islands, a drop-in for 1.4; views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp_crossings_*.lib` and the spare-cell list `views/seaward_me_lp_crossings_spare_cells.txt` |
+| 1.6 | b130879 | `signoff run signoff/seaward_me_lp_resets.toml --release` on b130879, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; the record on feea493 passed 30; later commits change documents only | release 1.5's function with overlapping resets mended (`eco/resets.patch`), laid out anew by release 1.3's flow with spare islands, a drop-in for 1.5; views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp_resets_*.lib` and the spare-cell list `views/seaward_me_lp_resets_spare_cells.txt` |
+| 1.5 | 1e5e274 | `signoff run signoff/seaward_me_lp_crossings.toml --release` on 1e5e274, in a clean checkout: SIGNOFF PASS, 30 passed, record 19 of 19 compared; the record on d1c59a5 passed 30; later commits change documents only, and from 96a59e3 on its layout is outside the build | release 1.4's function with the reset crossings mended (`eco/crossings.patch`), laid out anew by release 1.3's flow with spare islands, a drop-in for 1.4; views `views/seaward_me_1.1.lef` (unchanged), `views/seaward_me_lp_crossings_*.lib` and the spare-cell list `views/seaward_me_lp_crossings_spare_cells.txt` |
 
 Release 1.1 counts the searched result beats of each frame for firmware
 (`eco/README.rst`). The RTL of 1.0 stays in `rtl/`, and the change with its
@@ -276,11 +320,11 @@ on the 1.0 layout, whose routed report it holds to the same bars. For the
 1.6 GHz grade it synthesizes the patched RTL, places it, runs the early
 sign-off and the floorplan check, runs the flow through the ECO stage,
 holds the routed report to the same bars and proves the routed netlist
-equal to the patched RTL, and it does the same for releases 1.3 and 1.5,
+equal to the patched RTL, and it does the same for releases 1.3 and 1.6,
 after sign-off's design and bench checks on each patched copy and the
-proof of each clock-gated netlist. For release 1.5 it then adds the spare
-islands, checks that no wire moved and holds the final routed report to
-the same bars. It prints one line per step and ends on a count.
+proof of each clock-gated netlist. For release 1.6 it also runs the
+crossing bench and its self-test, and then adds the spare islands, checks
+that no wire moved and holds the final routed report to the same bars. It prints one line per step and ends on a count.
 
 `make signoff` builds and signs off the releases: for 1.0 everything
 from the RTL to the GDS, the views, the whole sign-off and the project's own
@@ -290,8 +334,8 @@ final database, its views, the whole sign-off of
 then for 1.2 the grade's synthesis and layout, its views, the whole
 sign-off of `signoff/seaward_me_1600.toml` and the own checks on its
 layout, then the same for 1.3 with `signoff/seaward_me_lp.toml` and for
-1.5 with `signoff/seaward_me_lp_crossings.toml`, the latter with the check
-that the spares moved no wire. `make signoff-1.5` also runs alone.
+1.6 with `signoff/seaward_me_lp_resets.toml`, the latter with the check
+that the spares moved no wire. `make signoff-1.6` also runs alone.
 Other targets: `make synth`, `make place`, `make finish`, `make eco`,
 `make views` (and `make update-views` to renew the committed ones),
 `make check-views`, `make checks`, `make picture`, `make edges`,
@@ -299,8 +343,8 @@ Other targets: `make synth`, `make place`, `make finish`, `make eco`,
 `eco/README.rst`, for the grade the `grade-*` targets of
 `flow/1600/grade.mk`, for release 1.3 the `lp-*` targets of
 `flow/lp/lp.mk`, for the spare islands the `spares-*` targets of
-`flow/spares/spares.mk` and for release 1.5 the `crossings-*` targets of
-`flow/crossings/crossings.mk`. A stage reruns when the content of its inputs changes.
+`flow/spares/spares.mk` and for release 1.6 the `resets-*` targets of
+`flow/resets/resets.mk`. A stage reruns when the content of its inputs changes.
 
 ## Tools
 
@@ -319,7 +363,7 @@ provides the cells and macro views.
 | `tb/` | the testbench, scan and reset benches, macro and clock-gate models |
 | `model/`, `tests/cases/` | reference model and the generated bench cases |
 | `constraints/` | SDC by mode (`func`, `shift`), and the grade's in `constraints/1600` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600`, release 1.3's in `flow/lp`, the spare islands' in `flow/spares`, release 1.5's targets in `flow/crossings` and release 1.4's metal-only change in `flow/refused` (outside the build) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish, ECO, view and picture stages, pin order; the grade's stages and settings in `flow/1600`, release 1.3's in `flow/lp`, the spare islands' in `flow/spares`, release 1.6's targets in `flow/resets`, and release 1.5's targets in `flow/crossings` and release 1.4's metal-only change in `flow/refused` (both outside the build) |
 | `views/` | the committed LEF abstracts, the SS and FF timing models and the spare-cell list |
 | `tools/` | tool-specific scripts and the make include |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
