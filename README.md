@@ -99,7 +99,9 @@ CI (`make ci`) passed 47 of 47 steps on a clean clone of b7b92fe with an
 empty home folder in 46 minutes, beside the record run, and rebuilt the
 final DEFs byte for byte: 1.0 0584ae26..., 1.2 25d1acb3..., 1.3
 4f01ed0b..., 1.6 before the spares da273259... and with them bb38fe8c...
-(the signed-off layout). Later commits change documents only.
+(the signed-off layout). It passed 47 of 47 again on a clean clone of
+dd8c7c4 in 46 minutes with the same hashes. Later commits change documents
+only.
 Release 1.5's layout is not rebuilt any more. Its targets
 (`flow/crossings`, `signoff/seaward_me_lp_crossings.toml`) stay in the
 tree, outside the build and CI, and run at commit abd7dfe (`make
